@@ -3,7 +3,9 @@ Meshwork-THF design review
 
 The plan was reviewed once before any design work, against the specification alone, by working
 concrete cases through it and recomputing its budgets. Ten faults were shown, each with a failing case,
-and all are fixed in the plan. The table gives the bench run or sign-off check that covers each one.
+and all are fixed in the plan (R1 to R10). A second reading of the plan against the specification
+raised five more cases (R11 to R15), each run on the design as built. The table gives the bench run or
+check that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +105,49 @@ and all are fixed in the plan. The table gives the bench run or sign-off check t
      - minor
      - Port registers use load enables, not clock gates.
      - port-register skew in the sign-off ``clocks`` check, in ``func`` and ``shift``
+   * - R11
+     - At a tile-row turn, beat 127 of tile 119 with motion vector (+8, -8) addresses x = 1926 and 1927,
+       outside the frame, and beat 0 of the next row's tile 0 with (+6, +7) addresses x = 6 and 7. Both
+       meet on window column 14 and 15 of row 15 (bank 2 word 47 and bank 3 word 47). Forwarding from
+       the out-of-frame access would give tile 0 a word that was never valid.
+     - serious
+     - None needed. Only accesses inside the frame are forwarding sources, because an out-of-frame word
+       is no access at all in the lanes (it reads as confidence zero and is never written).
+     - ``test=vectors``, row-turn phase on a 1920-pixel frame (row turn, row turn with a hole on the
+       outside word, and the turn into the next view), seen failing on a lane that forwards from every
+       stage in flight
+   * - R12
+     - If the port ready and valid registers were cleared from the first stage of a reset synchronizer,
+       a late-settling first stage could raise ``s_axis_tready`` while the input logic is still in reset.
+     - serious
+     - None needed. The port registers clear from the second stage and the rest of the logic from a
+       register after it, and every first stage drives only its second stage.
+     - ``make check-reset-sync`` on the synthesized netlist, seen failing on a damaged sample
+   * - R13
+     - Software holds ``rst_n`` low, writes the shadow registers and ``COMMIT``, and releases the reset.
+       The core reset held the ring side of the handshake idle, so the commit was dropped while
+       commit-pending read clear, and tiles ran with reset values. The same held for a commit in the
+       first ring cycles after ``rst_n`` rose, and for one pending when it fell.
+     - serious
+     - A core reset holds a commit or snapshot that is pending when the reset reaches the ring side or
+       is written while it lasts, keeps its pending bit set, and starts the handshake once the reset has
+       ended there. A commit that completed before the reset reached the ring side is cleared with the
+       configuration. A ring reset still drops both.
+     - ``test=reset_core``, commit phase (during the reset, at ring edges 1 to 5 after it, and pending
+       when it starts), seen failing on the previous ring RTL
+   * - R14
+     - The frame buffer starts with random contents. A word with depth 60000 and confidence 5, over a
+       background at depth 20000, is never replaced, because no rule lowers a stored depth, so its hole
+       pixels keep a random colour for good.
+     - serious
+     - The interface requires every background word to be zero before the first tile after power-up,
+       written by the frame-buffer owner, and a later clear only with the stream stopped and the window
+       empty.
+     - ``BackgroundStart`` in ``tests/test_model.py``, and the bench agent's memory starting at zero
+   * - R15
+     - ``rst_n`` pulses while beat 57 of a tile is offered. A warper that kept its state would resume at
+       beat 57, which the block would take as beat 0, and every later tile would be shifted.
+     - serious
+     - The interface states that ``rst_n`` also resets the warper's output stage and the interleaver's
+       input, so the first beat accepted after a core reset is beat 0 of a tile.
+     - ``test=reset_core``, mid-tile phase with beat 57 offered and two whole tiles checked afterwards

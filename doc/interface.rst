@@ -270,6 +270,13 @@ drain, since the block may hold refill answers until the rows that they replace 
 back. The block never sends a write-back beat of an address while a refill answer for that address
 is owed.
 
+**Frame-buffer contents.** The block never clears the frame buffer, and the update cannot recover from
+arbitrary contents, because a stored word with confidence above zero and a large depth is never
+replaced by a nearer pixel. Every background word of every view must therefore be zero before the
+first tile of a stream after power-up. The agent clears them, under software control. A later clear is
+allowed only while the pixel stream is stopped and the window is empty. The window is empty after a
+core reset, and after a ``FLUSH`` commit once a snapshot shows flush busy clear and idle set.
+
 Throughput
 ----------
 
@@ -383,12 +390,13 @@ it keeps accepting and sending tiles.
 
 **Commit.** Writing ``CONTROL`` with ``COMMIT`` or ``FLUSH`` set starts a commit, unless one is pending.
 The commit-pending bit then stays set until the ``clk`` side has copied every shadow register into its
-staging register and the four-phase handshake has returned to idle, which takes less than 10 ring
-cycles at the functional clock ratio. The packet that writes ``CONTROL`` returns the pending bits as
-they are after the write. A write to a shadow register while a commit is pending is ignored, and the packet returns the
-unchanged value. The staged configuration becomes active at the next tile start and stays with that
-tile to the end of the pipeline, so every pixel of a tile uses one configuration. ``FRAME_WIDTH`` and
-``FRAME_HEIGHT`` should be changed only while the window is empty, after a flush or a core reset.
+staging register and the four-phase handshake has returned to idle, which takes less than 10 ring cycles
+at the functional clock ratio when no core reset holds the commit (Resets below). The packet that writes
+``CONTROL`` returns the pending bits as they are after the write. A write to a shadow register while a
+commit is pending is ignored, and the packet returns the unchanged value. The staged configuration
+becomes active at the next tile start and stays with that tile to the end of the pipeline, so every
+pixel of a tile uses one configuration. ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` should be changed only
+while the window is empty, after a flush or a core reset.
 
 **Snapshot.** Writing ``SNAPSHOT`` copies the four counters and ``STATUS`` from the ``clk`` side into
 registers 0x10 to 0x18 by a second four-phase handshake. Snapshot pending stays set until they are
@@ -413,8 +421,9 @@ side must see the reset before the ring side drops its request.
    * - ``rst_n`` alone
      - 4 ``ring_clk`` cycles
      - pipeline, output buffers, window state (unwritten data is lost), mover, active and staged
-       configuration (to reset values), counters, ``STATUS``, and the ring side of both handshakes
-     - shadow registers, ring registers 0x10 to 0x18, the banks' contents (not used again)
+       configuration (to reset values), counters, ``STATUS``, and the ``clk`` side of both handshakes
+     - shadow registers, ring registers 0x10 to 0x18, pending commits and snapshots (held, see
+       below), the banks' contents (not used again)
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - ring node, shadow registers and registers 0x10 to 0x18 (to reset values), and the ``clk`` side
@@ -425,9 +434,19 @@ side must see the reset before the ring side drops its request.
      - all of the above
      -
 
-A commit or snapshot that a reset interrupts is dropped. A commit whose copy into the staging
-register was made before the reset still becomes active at the next tile start unless ``rst_n`` was
-the reset.
+A core reset holds commits and snapshots instead of dropping them. The reset reaches the ring side
+at the third ``ring_clk`` edge after ``rst_n`` falls and leaves it at the third edge after ``rst_n``
+rises, and no handshake starts in that time. A ``CONTROL`` write that asks for a commit or snapshot in
+that time, including the cycles right after ``rst_n`` rises, sets its pending bit as usual. One that
+is still pending when the reset reaches the ring side stays pending, because the reset clears the
+staging register and the counters on the ``clk`` side. Once the reset has left the ring side, each
+held commit or snapshot starts its handshake, and its pending bit clears when that handshake has
+completed. A held commit copies the shadow registers, which cannot change while it is pending, and a
+held snapshot copies the counters and ``STATUS`` as the reset left them. A commit that completed
+before the reset reached the ring side is cleared by the reset, like any earlier one. A ring reset,
+alone or with ``rst_n``, drops pending and held commits and snapshots and clears both pending bits. A
+commit whose copy into the staging register was made before a ring reset alone still becomes active at
+the next tile start.
 
 **Ports during reset.** While the logic behind a port is in reset, the port accepts no transfer: its
 ready and valid outputs are cleared from the synchronizer's second stage, one cycle before the rest of
@@ -440,6 +459,11 @@ edge on. The valid outputs ``m_axis_tvalid``, ``rf_req_valid``, ``wb_valid`` and
 low from the third edge after the fall until the logic runs again, so an offered ``m_axis`` beat or
 link beat is withdrawn by a reset, as the reset discards it. A packet that is in the ring node when
 ``ring_rst_n`` falls is lost.
+
+**Pixel source after a core reset.** The output stage of the view warper and the input of the
+interleaver are reset by ``rst_n`` with the block. The first beat that the block accepts after a core
+reset is therefore beat 0 of a tile, and a beat that the warper was holding when the reset came is not
+offered again.
 
 Requests that meet
 ------------------

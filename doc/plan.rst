@@ -380,8 +380,10 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Inside, the block uses
 synchronous active-high resets, because ASAP7 scan flops have no asynchronous reset. Each pin passes a
-two-stage synchronizer (``thf_reset_sync``) in its own domain and in the other one, where it returns that
-side of both handshakes to idle. Both clocks must run during a reset.
+two-stage synchronizer (``thf_reset_sync``) in its own domain and in the other one. A ring reset returns
+both sides of the handshakes to idle. A core reset idles the ``clk`` side and holds a commit or snapshot
+on the ring side until it has ended, so that one written during or just before the reset still takes
+effect (Meshwork-THF design review, R13). Both clocks must run during a reset.
 
 The synchronizer's second stage clears the ready and valid flops of the ports directly, and one more
 register clears the rest of the logic a cycle later. A port's ready and valid are therefore low at every

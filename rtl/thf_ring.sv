@@ -125,39 +125,56 @@ module thf_ring
 
   // commit and snapshot handshakes; pending lasts until the acknowledge has fallen again
   logic commit_pending;
+  logic commit_held;
   logic commit_busy;
   logic commit_start;
+  logic commit_raise;
   logic commit_pending_next;
+  logic commit_held_next;
   logic commit_request_next;
   logic snapshot_pending;
+  logic snapshot_held;
   logic snapshot_busy;
   logic snapshot_start;
+  logic snapshot_raise;
   logic snapshot_copy;
   logic snapshot_pending_next;
+  logic snapshot_held_next;
   logic snapshot_request_next;
-  logic handshake_reset;
 
-  // A handshake starts only from idle on both sides. An acknowledge still high after a reset keeps it
-  // busy, so software sees the commit as pending and does not take it for done.
-  assign handshake_reset = reset | core_reset;
+  // A handshake starts only from idle on both sides. An acknowledge still high after a ring reset keeps
+  // it busy, so software sees the commit as pending and does not take it for done.
   assign commit_busy = commit_pending | commit_acknowledge_sync;
   assign snapshot_busy = snapshot_pending | snapshot_acknowledge_sync;
   assign commit_start = control_write & (ring_in_data[0] | ring_in_data[1]) & ~commit_busy;
   assign snapshot_start = control_write & ring_in_data[2] & ~snapshot_busy;
   assign snapshot_copy = snapshot_request & snapshot_acknowledge_sync;
 
+  // The core reset clears the staging register and the counters on the clk side, and ends there before
+  // it ends here. We hold a commit or snapshot that is pending or written while it lasts, with its
+  // request low, and raise the request again once the reset has ended on this side.
+  assign commit_raise = commit_held & ~core_reset & ~commit_acknowledge_sync;
+  assign snapshot_raise = snapshot_held & ~core_reset & ~snapshot_acknowledge_sync;
+
   always_comb begin
     commit_request_next = commit_request;
     commit_pending_next = commit_pending;
-    if (handshake_reset) begin
+    commit_held_next = commit_held;
+    if (reset) begin
       commit_request_next = 1'b0;
       commit_pending_next = 1'b0;
-    end else if (commit_start) begin
+      commit_held_next = 1'b0;
+    end else if (core_reset) begin
+      commit_request_next = 1'b0;
+      commit_pending_next = commit_pending | commit_start;
+      commit_held_next = commit_pending | commit_start;
+    end else if (commit_start | commit_raise) begin
       commit_request_next = 1'b1;
       commit_pending_next = 1'b1;
+      commit_held_next = 1'b0;
     end else if (commit_request & commit_acknowledge_sync) begin
       commit_request_next = 1'b0;
-    end else if (~commit_request & ~commit_acknowledge_sync) begin
+    end else if (~commit_held & ~commit_request & ~commit_acknowledge_sync) begin
       commit_pending_next = 1'b0;
     end
   end
@@ -165,15 +182,22 @@ module thf_ring
   always_comb begin
     snapshot_request_next = snapshot_request;
     snapshot_pending_next = snapshot_pending;
-    if (handshake_reset) begin
+    snapshot_held_next = snapshot_held;
+    if (reset) begin
       snapshot_request_next = 1'b0;
       snapshot_pending_next = 1'b0;
-    end else if (snapshot_start) begin
+      snapshot_held_next = 1'b0;
+    end else if (core_reset) begin
+      snapshot_request_next = 1'b0;
+      snapshot_pending_next = snapshot_pending | snapshot_start;
+      snapshot_held_next = snapshot_pending | snapshot_start;
+    end else if (snapshot_start | snapshot_raise) begin
       snapshot_request_next = 1'b1;
       snapshot_pending_next = 1'b1;
+      snapshot_held_next = 1'b0;
     end else if (snapshot_copy) begin
       snapshot_request_next = 1'b0;
-    end else if (~snapshot_request & ~snapshot_acknowledge_sync) begin
+    end else if (~snapshot_held & ~snapshot_request & ~snapshot_acknowledge_sync) begin
       snapshot_pending_next = 1'b0;
     end
   end
@@ -181,8 +205,10 @@ module thf_ring
   always_ff @(posedge clk) begin
     commit_request <= commit_request_next;
     commit_pending <= commit_pending_next;
+    commit_held <= commit_held_next;
     snapshot_request <= snapshot_request_next;
     snapshot_pending <= snapshot_pending_next;
+    snapshot_held <= snapshot_held_next;
   end
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vmeshwork_thf_tb
 # Verilator adds its own report lines, which start with "- ", after $finish
 bench_verdict = grep -v '^- ' $(1) | tail -n 1
 
-.PHONY: bench cases bench-build
+.PHONY: bench cases bench-build check-reset-sync
 
 bench: $(BENCH_RUNS:%=$(BENCH_DIR)/%.log)
 	@for run in $(BENCH_RUNS); do \
@@ -46,3 +46,14 @@ $(BENCH_DIR)/%.log: $(BENCH_BINARY) tests/cases/%_stream.hex
 
 cases:
 	python3 tests/gen_cases.py
+
+# Reset synchronizers and port flop resets in a netlist. The damaged sample must be rejected for its
+# port flop before the verdict on the netlist counts.
+RESET_SYNC_NETLIST ?= build/meshwork_thf/1_synth.v
+
+check-reset-sync:
+	python3 tests/check_reset_sync.py tests/cases/reset_sync_good.v
+	@output=$$(python3 tests/check_reset_sync.py tests/cases/reset_sync_damaged.v); status=$$?; echo "$$output"; \
+	  test $$status -eq 1 && echo "$$output" | grep -q 'FAIL s_axis_tready: .*sync_stage1' || \
+	  { echo "check-reset-sync: the damaged sample was not rejected"; exit 1; }
+	python3 tests/check_reset_sync.py $(RESET_SYNC_NETLIST)

@@ -10,6 +10,8 @@ module meshwork_thf_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 1.237;
   localparam real WATCHDOG_NS = 60000.0;
+  // a commit held over a core reset: three ring edges to leave the reset, then the handshake
+  localparam real HELD_COMMIT_NS = 15 * RING_PERIOD_NS;
   localparam int STALL_LIMIT = 8000;
 
   // registers of the ring
@@ -192,6 +194,7 @@ module meshwork_thf_tb;
   int core_high_edges = 1000;
   bit core_reset_seen = 1'b0;
   bit port_window = 1'b0;
+  realtime core_fall_time = 0.0;
 
   // last snapshot
   logic [15:0] snapshot_counts [0:3];
@@ -253,6 +256,8 @@ module meshwork_thf_tb;
     expect_index++;
     last_output_time = $realtime;
   endtask
+
+  always @(negedge rst_n) core_fall_time = $realtime;
 
   always @(posedge clk) begin
     bit input_taken;
@@ -364,7 +369,7 @@ module meshwork_thf_tb;
       fail($sformatf("run %s: no case data (tests/cases/%s_info.hex)", test_name, test_name));
       finish_run();
     end
-    agent.load(test_name, info[0], int'(info[3]));
+    agent.load(test_name, info[0], int'(info[3]), info[6][7:0]);
     $display("run %s: %0d tiles, clk period %0.3f ns", test_name, tile_total, period_ns);
   endtask
 
@@ -454,6 +459,10 @@ module meshwork_thf_tb;
     realtime taken;
     control(SNAPSHOT, taken);
     wait_control_clear(2, taken, 0.0);
+    read_snapshot();
+  endtask
+
+  task automatic read_snapshot();
     for (int k = 0; k < 9; k++) begin
       ring.transmit[3 * k] = 8'h80;
       ring.transmit[3 * k + 1] = TILE_COUNT + 8'(k);
@@ -699,13 +708,36 @@ module meshwork_thf_tb;
     finish_stream(STATUS_IDLE);
   endtask
 
-  // Motion vectors at the limits and beyond, frame edges, padding rows and same-word hazards.
+  // Motion vectors at the limits and beyond, frame edges, padding rows and same-word hazards, then
+  // the tile-row and view turns of a 1920-pixel frame.
   task automatic run_vectors();
+    longint interval;
+    int last;
     configure(0);
     agent_fast();
     snapshot();
     check_status(8'h00, 8'h07);
+    send(marker(0));
+    wait_outputs(128 * marker(0));
+
+    // Beat 127 of a row's last tile reads words right of the frame, which share their window words
+    // with beat 0 of the next tile, so each turn must run back to back.
+    wait_idle();
+    write_config(1);
+    commit(1'b1);
+    wait_idle();
+    geometry(1);
     send(tile_total);
+    wait_outputs(beat_total);
+    for (int k = 0; k < 3; k++) begin
+      last = marker(1 + 2 * k);
+      interval = tile_start_cycle[last + 1] - tile_start_cycle[last];
+      $display("turn %0d: tile %0d started %0d cycles after tile %0d", k, last + 1, interval, last);
+      if (interval != 128) fail($sformatf("tile %0d started %0d cycles after tile %0d, not back to back", last + 1,
+                                         interval, last));
+      check_tile_rate(last - 1, last);
+    end
+    commit(1'b1);
     finish_stream(STATUS_VECTOR | STATUS_IDLE);
   endtask
 
@@ -936,6 +968,8 @@ module meshwork_thf_tb;
   // Core reset alone in mid-traffic, then with refill requests outstanding, then a whole frame.
   task automatic run_reset_core();
     logic [15:0] kept_tiles;
+    int offered;
+    int offered_beat;
     configure(0);
     agent_slow();
     send(marker(0) + 1);
@@ -1017,14 +1051,38 @@ module meshwork_thf_tb;
         fail($sformatf("no refill outstanding at the reset after the request for %s", agent.address_text(agent.watch_address)));
       wait_outputs(128 * (cut + 2));
     end
+
+    // A core reset while beat 57 of a tile is offered. The source starts again at beat 0 of a fresh
+    // tile, whose first beat carries the header, and two whole tiles follow.
+    offered = marker(7 + marker(6));
+    offered_beat = marker(8 + marker(6));
+    source_limit = 128 * offered + offered_beat;
+    wait_source(128 * offered + offered_beat);
+    #0.05;
+    source_limit = 128 * offered + offered_beat + 1;
+    @(posedge clk);
+    #0.05;
+    if (!s_axis_tvalid || source_index != 128 * offered + offered_beat)
+      fail($sformatf("beat %0d of tile %0d is not offered before the reset", offered_beat, offered));
+    pulse_reset(1'b1, 1'b0, 4 * RING_PERIOD_NS);
+    $display("core reset with beat %0d of tile %0d offered, %0d beats of it accepted", offered_beat, offered,
+             source_index - 128 * offered);
+    restart(offered + 1, offered + 3);
+    wait_outputs(128 * (offered + 3));
     commit(1'b1);
-    finish_stream(STATUS_IDLE);
+    wait_idle();
+    check_status(STATUS_IDLE, 8'hFF);
+    check_counters();
+
+    held_commits(2, 1, 9 + marker(6));
+    finish_stream(STATUS_TILE | STATUS_IDLE, 1'b0);
   endtask
 
   // one point of a reset sweep: a commit of slot, then the reset offset_ps after its data byte
   task automatic sweep_point(input bit core, input bit ring_domain, input int slot, input int offset_ps,
                              input int probe_tile);
     realtime data_edge;
+    realtime rise;
     // only a ring reset alone lets a copy made before it stand, so the shadows must then hold slot
     if (ring_domain && !core) write_config(slot);
     @(posedge ring_clk);
@@ -1037,14 +1095,18 @@ module meshwork_thf_tb;
       begin
         #(data_edge + offset_ps / 1000.0 - $realtime);
         pulse_reset(core, ring_domain, 4 * RING_PERIOD_NS);
+        rise = $realtime;
       end
     join
     if (core) restart(probe_tile);
 
-    // the first packet after the reset is taken at the fourth ring edge after ring_rst_n rises
+    // The first packet after the reset is taken at the fourth ring edge after ring_rst_n rises. A ring
+    // reset drops the commit. A core reset alone holds it when it is still pending as the reset
+    // reaches the ring side, so it may still be pending here, and it completes within the bound.
     if (ring_domain) ring.wait_after_rise(3);
     else repeat (4) @(posedge ring_clk);
-    expect_register(CONTROL, 8'h00);
+    if (ring_domain) expect_register(CONTROL, 8'h00);
+    else wait_control_clear(0, rise, HELD_COMMIT_NS);
     expect_register(BLEND_SHIFT, ring_domain ? 8'h02 : 8'(config_field(slot, 0)));
     if (ring_domain) write_config(slot);
     commit();
@@ -1166,6 +1228,131 @@ module meshwork_thf_tb;
       probe_tile++;
     end
     finish_stream(STATUS_TILE | STATUS_IDLE, 1'b0);
+  endtask
+
+  // the probe tile of a point passes unchanged only under the committed width
+  task automatic send_probe(inout int probe_tile);
+    restart(probe_tile, probe_tile + 1);
+    wait_outputs(128 * (probe_tile + 1));
+    probe_tile++;
+  endtask
+
+  // Commits written during a core reset, in each of the first ring cycles after it, and pending when
+  // it starts. Each stays pending until it completes after the reset, and the next tile then uses it.
+  // A commit whose handshake completes before the reset reaches the ring side is cleared instead, and
+  // its probe is then the copy that runs under the reset values.
+  task automatic held_commits(input int slot, input int reset_slot, input int first_marker);
+    realtime taken;
+    realtime rise;
+    realtime first_edge;
+    realtime data_edge;
+    logic [7:0] value;
+    int probe_tile;
+    int cleared_tile;
+    int rise_edges;
+    int offsets;
+    int held_mask;
+    int offset_ps;
+    bit held;
+    string outcome;
+
+    geometry(slot);
+    probe_tile = marker(first_marker);
+    rise_edges = marker(first_marker + 2);
+    offsets = marker(first_marker + 3);
+    held_mask = marker(first_marker + 4);
+
+    // shadows, then a commit with a snapshot, all written while rst_n is low
+    guard_edges(0.3);
+    rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    write_config(slot);
+    control(COMMIT | SNAPSHOT, taken);
+    ring.read_register(CONTROL, value);
+    expect_byte(value, COMMIT | SNAPSHOT, "CONTROL read during the core reset");
+    guard_edges(0.03);
+    rst_n = 1'b1;
+    rise = $realtime;
+    wait_control_clear(0, rise, HELD_COMMIT_NS);
+    wait_control_clear(2, rise, HELD_COMMIT_NS);
+    read_snapshot();
+    check_status(STATUS_IDLE, 8'hFF);
+    for (int k = 0; k < 4; k++)
+      if (snapshot_counts[k] !== 16'd0) fail($sformatf("counter %0d reads %0d after the core reset", k, snapshot_counts[k]));
+    $display("commit and snapshot written during the core reset: probe tile %0d", probe_tile);
+    send_probe(probe_tile);
+
+    // a commit whose data byte is taken at ring edge k after rst_n rises
+    for (int k = 1; k <= rise_edges; k++) begin
+      @(posedge ring_clk);
+      first_edge = $realtime;
+      fork
+        begin
+          #5.0;
+          pulse_reset(1'b1, 1'b0, 4 * RING_PERIOD_NS);
+          rise = $realtime;
+        end
+        begin
+          repeat (1 + k) @(posedge ring_clk);
+          control(COMMIT, taken);
+        end
+      join
+      if (rise < first_edge + 4 * RING_PERIOD_NS || rise > first_edge + 5 * RING_PERIOD_NS ||
+          taken - (first_edge + (4 + k) * RING_PERIOD_NS) > 0.001 || first_edge + (4 + k) * RING_PERIOD_NS - taken > 0.001)
+        fail($sformatf("the commit's data byte was not taken at ring edge %0d after rst_n rose", k));
+      wait_control_clear(0, rise, HELD_COMMIT_NS);
+      $display("commit at ring edge %0d after rst_n rose: probe tile %0d", k, probe_tile);
+      send_probe(probe_tile);
+    end
+
+    // rst_n falls offset_ps after the commit's data byte, while the request is up
+    for (int point = 0; point < offsets; point++) begin
+      offset_ps = marker(first_marker + 5 + point);
+      @(posedge ring_clk);
+      data_edge = $realtime + 3 * RING_PERIOD_NS;
+      fork
+        begin
+          control(COMMIT, taken);
+          wait (!rst_n);
+          @(posedge ring_clk);
+          ring.read_register(CONTROL, value);
+        end
+        begin
+          #(data_edge + offset_ps / 1000.0 - $realtime);
+          pulse_reset(1'b1, 1'b0, 4 * RING_PERIOD_NS);
+          rise = $realtime;
+        end
+      join
+
+      // The reset reaches the ring side at the third ring edge after the fall, so a read at the fourth
+      // or later, while rst_n is low, shows whether the commit was still pending there.
+      if (ring.data_time - core_fall_time < 3 * RING_PERIOD_NS || ring.data_time > rise)
+        fail($sformatf("CONTROL was read %0.1f ns after rst_n fell, not in the core reset", ring.data_time - core_fall_time));
+      if (value[7:1] != 0) fail($sformatf("CONTROL read 0x%02x during the core reset", value));
+      held = value[0];
+      cleared_tile = marker(first_marker + 1) + point;
+      if (held) outcome = "held";
+      else outcome = "cleared";
+      $display("core reset %0d ps after a commit: %s, probe tile %0d", offset_ps, outcome,
+               held ? probe_tile : cleared_tile);
+      if (!held && held_mask[point])
+        fail($sformatf("a core reset %0d ps after a commit cleared it, which must be held there", offset_ps));
+
+      // A held commit completes after the reset, and the probe passes under its width. The probe of a
+      // cleared one starts only once a held one would have completed, so that a commit restarted by
+      // mistake shows in it.
+      if (held) begin
+        wait_control_clear(0, rise, HELD_COMMIT_NS);
+        send_probe(probe_tile);
+      end else begin
+        #(rise + HELD_COMMIT_NS - $realtime);
+        geometry(reset_slot);
+        send_probe(cleared_tile);
+        wait_idle();
+        geometry(slot);
+        probe_tile++;
+      end
+    end
   endtask
 
   initial begin

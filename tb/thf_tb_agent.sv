@@ -17,7 +17,6 @@ module thf_tb_agent (
   input  logic [511:0] wb_data
 );
 
-  localparam int STORE_BEAT_COLUMNS = 32;
   localparam int QUEUE_SIZE = 512;
   localparam int MAX_PATCHES = 4096;
   localparam int MAX_FRAME_ENTRIES = 16384;
@@ -48,9 +47,11 @@ module thf_tb_agent (
   bit watch_hit = 1'b0;
   logic [21:0] watch_address = '0;
 
-  // Frame buffer, index {view, y[10:0], x[7:0]}. Only written words are stored, and every other word
-  // reads as the hash of its index.
+  // Frame buffer, index {x[10:8], view, y[10:0], x[7:0]}. It starts at zero, as the frame-buffer owner
+  // must clear it before the first tile. A case may instead start some views from the contents that
+  // earlier streams left, given as a hash of each word's index and its seed, and patches over them.
   logic [31:0] seed_value = '0;
+  logic [7:0] aged_views = '0;
   logic [63:0] memory [int];
   logic [63:0] expected [int];
 
@@ -116,45 +117,47 @@ module thf_tb_agent (
   endfunction
 
   function automatic int store_index(input logic [21:0] address, input int word);
-    return {address[21:19], address[18:8], address[4:0], 3'(word)};
+    return {address[7:5], address[21:19], address[18:8], address[4:0], 3'(word)};
+  endfunction
+
+  function automatic logic [63:0] start_word(input int index);
+    return aged_views[index[21:19]] ? hashed_word(seed_value, index) : 64'd0;
   endfunction
 
   function automatic logic [63:0] read_word(input int index);
-    return memory.exists(index) ? memory[index] : hashed_word(seed_value, index);
+    return memory.exists(index) ? memory[index] : start_word(index);
   endfunction
 
   function automatic logic [63:0] expected_word(input int index);
-    return expected.exists(index) ? expected[index] : hashed_word(seed_value, index);
+    return expected.exists(index) ? expected[index] : start_word(index);
   endfunction
 
   function automatic string address_text(input logic [21:0] address);
     return $sformatf("view %0d row %0d beat column %0d", address[21:19], address[18:8], address[7:0]);
   endfunction
 
-  // a link beat must lie inside the frame and inside the model's storage
   task automatic check_address(input logic [21:0] address, input string what);
     if (address[18:8] >= frame_height_lines || address[7:0] >= 2 * frame_width_tiles)
       fail($sformatf("%s outside the frame: %s", what, address_text(address)));
-    else if (address[7:0] >= STORE_BEAT_COLUMNS)
-      fail($sformatf("%s beyond the model's storage: %s", what, address_text(address)));
   endtask
 
   // case data
 
-  logic [91:0] patches [0:MAX_PATCHES-1];
-  logic [163:0] entries [0:MAX_FRAME_ENTRIES-1];
+  logic [95:0] patches [0:MAX_PATCHES-1];
+  logic [167:0] entries [0:MAX_FRAME_ENTRIES-1];
 
-  task automatic load(input string name, input logic [31:0] seed, input int patch_count);
+  task automatic load(input string name, input logic [31:0] seed, input int patch_count, input logic [7:0] aged);
     int found;
     seed_value = seed;
+    aged_views = aged;
     memory.delete();
     expected.delete();
     for (int i = 0; i < MAX_PATCHES; i++) patches[i] = '0;
     $readmemh($sformatf("tests/cases/%s_patch.hex", name), patches);
     found = 0;
     for (int i = 0; i < MAX_PATCHES; i++) begin
-      if (patches[i][91:88] == 4'h1) begin
-        memory[int'(patches[i][87:64])] = patches[i][63:0];
+      if (patches[i][95:92] == 4'h1) begin
+        memory[int'(patches[i][91:64])] = patches[i][63:0];
         found++;
       end
     end
@@ -171,7 +174,7 @@ module thf_tb_agent (
       mismatches++;
       if (mismatches <= 8)
         fail($sformatf("frame buffer view %0d row %0d column %0d: 0x%013h, expected 0x%013h",
-                       index >> 19, (index >> 8) & 2047, index & 255, actual, wanted));
+                       (index >> 19) & 7, (index >> 8) & 2047, (index >> 22) << 8 | index & 255, actual, wanted));
     end
   endtask
 
@@ -196,10 +199,10 @@ module thf_tb_agent (
 
     found = 0;
     for (int i = 0; i < MAX_FRAME_ENTRIES; i++) begin
-      if (entries[i][163:160] == 4'h1) begin
+      if (entries[i][167:164] == 4'h1) begin
         found++;
-        group = entries[i][159:152];
-        index = int'(entries[i][151:128]);
+        group = entries[i][163:156];
+        index = int'(entries[i][155:128]);
         actual = read_word(index);
         if (group == 0) begin
           expected[index] = entries[i][127:64];
@@ -281,8 +284,7 @@ module thf_tb_agent (
       for (int i = 0; i < 8; i++) begin
         if (checks && wb_data[64*i+50 +: 14] != 14'd0)
           fail($sformatf("write-back word %0d has bits 63:50 set: %s", i, address_text(wb_addr)));
-        if (wb_addr[7:0] < STORE_BEAT_COLUMNS)
-          memory[store_index(wb_addr, i)] = wb_data[64*i +: 64];
+        memory[store_index(wb_addr, i)] = wb_data[64*i +: 64];
       end
     end
 
@@ -299,12 +301,7 @@ module thf_tb_agent (
       requests++;
       if (rf_req_addr == watch_address) watch_hit = 1'b1;
       if (checks) check_address(rf_req_addr, "refill request");
-      for (int i = 0; i < 8; i++) begin
-        if (rf_req_addr[7:0] < STORE_BEAT_COLUMNS)
-          beat[64*i +: 64] = read_word(store_index(rf_req_addr, i));
-        else
-          beat[64*i +: 64] = '0;
-      end
+      for (int i = 0; i < 8; i++) beat[64*i +: 64] = read_word(store_index(rf_req_addr, i));
       due = cycle + longint'($urandom_range(latency_max, latency_min));
       if (due <= last_due) due = last_due + 1;
       last_due = due;

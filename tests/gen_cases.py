@@ -24,9 +24,9 @@ INFO_WORDS = 64
 CONFIG_SLOT = 8
 MARKER_SLOT = 32
 
-# the agent model stores views 0 to 7, rows 0 to 2047 and columns 0 to 255
+# the agent model stores views 0 to 7, rows 0 to 2047 and columns 0 to 2047
 STORE_ROWS = 2048
-STORE_COLUMNS = 256
+STORE_COLUMNS = 2048
 
 MASK64 = (1 << 64) - 1
 
@@ -55,7 +55,7 @@ DEFAULT = config(2, 256, 120, 1080)
 def storage_index(view: int, y: int, x: int) -> int:
     if not (0 <= y < STORE_ROWS and 0 <= x < STORE_COLUMNS):
         raise ValueError(f"word ({view}, {y}, {x}) lies outside the agent model's storage")
-    return view << 19 | y << 8 | x
+    return (x >> 8) << 22 | view << 19 | y << 8 | (x & 0xFF)
 
 
 def mix64(value: int) -> int:
@@ -76,11 +76,17 @@ def hashed_word(seed: int, index: int) -> int:
 
 
 class Run:
-    """One testbench run: its tile stream in send order, the configuration of each tile, and files."""
+    """One testbench run: its tile stream in send order, the configuration of each tile, and files.
 
-    def __init__(self, name: str, seed: int):
+    The frame buffer starts at zero, as the interface requires before the first tile. Each view in
+    aged_views starts from contents that earlier streams could have left instead: a hashed word at
+    every address, with any confidence and depth, and garbage in bits 63:50.
+    """
+
+    def __init__(self, name: str, seed: int, aged_views: int = 0xFF):
         self.name = name
         self.seed = seed
+        self.aged_views = aged_views
         self.rng = random.Random(seed)
         self.patches: dict[tuple[int, int, int], int] = {}
         self.model = m.Model(m.FrameBuffer(self.initial))
@@ -95,6 +101,9 @@ class Run:
     def initial(self, view: int, y: int, x: int) -> int:
         if (view, y, x) in self.patches:
             return self.patches[(view, y, x)]
+        if not self.aged_views >> view & 1:
+            storage_index(view, y, x)
+            return 0
         return hashed_word(self.seed, storage_index(view, y, x))
 
     def patch(self, view: int, y: int, x: int, word: int) -> None:
@@ -257,6 +266,7 @@ class Run:
         info[3] = len(self.patches)
         info[4] = len(self.alternates)
         info[5] = REACH
+        info[6] = self.aged_views
         for slot, item in enumerate(self.config_table):
             base = CONFIG_SLOT + 4 * slot
             info[base:base + 4] = [item.blend_shift, item.replace_threshold, item.frame_width, item.frame_height]
@@ -272,9 +282,9 @@ class Run:
         write_hex(f"{self.name}_stream.hex", [f"{value:031x}" for value in stream])
         write_hex(f"{self.name}_expect.hex", [f"{value:016x}" for value in self.outputs])
         write_hex(f"{self.name}_frame.hex",
-                  [f"1{group:02x}{index:06x}{a:016x}{b:016x}" for group, index, a, b in entries])
+                  [f"1{group:02x}{index:07x}{a:016x}{b:016x}" for group, index, a, b in entries])
         write_hex(f"{self.name}_patch.hex",
-                  [f"1{storage_index(*key):06x}{word:016x}" for key, word in sorted(self.patches.items())])
+                  [f"1{storage_index(*key):07x}{word:016x}" for key, word in sorted(self.patches.items())])
 
         tags = [0, 0, 0, 0]
         for beat in self.outputs:
@@ -329,10 +339,113 @@ def collisions(first: tuple[int, int, tuple[int, int]], second: tuple[int, int, 
     return pairs
 
 
+# Tile-row turn: beat 127 of the last tile of a row with mv (+8, -8) reads words right of the frame,
+# which share their window words with beat 0 of the next row's first tile with mv (+6, +7).
+
+def window_word(x: int, y: int, tile_y: int) -> tuple[int, int, int, int]:
+    """Window column and row of a background pixel for a tile of row tile_y, and its bank and word."""
+    half = (x // 8 + 1) % 6
+    column = 8 * half + x % 8
+    if column != (x + 8) % 48:
+        raise RuntimeError(f"window column of x = {x}: half {half} gives {column}, (x + 8) mod 48 gives {(x + 8) % 48}")
+    row = y - 16 * tile_y + 8
+    return column, row, column % 12, (column // 12) << 5 | row
+
+
+TURN_SOURCE_MV = (8, -8)
+TURN_TARGET_MV = (6, 7)
+TURN_SEED_MV = (6, -1)
+TURN_SOURCE_RGB = [(1000, 20, 30), (990, 25, 35)]
+TURN_SEED_RGB = [(40, 900, 60), (50, 880, 70)]
+TURN_TARGET_RGB = (30, 40, 1000)
+TURN_SEED_DEPTH = 5000
+TURN_SOURCE_DEPTH = 1000
+TURN_TARGET_DEPTH = 5100
+
+
+def turn_words(tile_config: m.Config, last_row: int, next_row: int) -> list[tuple[int, int, int, int]]:
+    """The out-of-frame words of beat 127 and the words of beat 0 after the turn, checked to meet."""
+    last_tile = tile_config.frame_width - 1
+    source_x, source_y = m.beat_pixels(last_tile, last_row, 127)
+    target_x, target_y = m.beat_pixels(0, next_row, 0)
+    words = []
+    for lane in range(2):
+        out_x = source_x + lane + TURN_SOURCE_MV[0]
+        out_y = source_y + TURN_SOURCE_MV[1]
+        in_x = target_x + lane + TURN_TARGET_MV[0]
+        in_y = target_y + TURN_TARGET_MV[1]
+        if out_x < tile_config.width_pixels or not 0 <= out_y < tile_config.frame_height:
+            raise RuntimeError(f"beat 127 word ({out_x}, {out_y}) is not right of the frame")
+        out_word = window_word(out_x, out_y, last_row)
+        in_word = window_word(in_x, in_y, next_row)
+        if out_word != in_word:
+            raise RuntimeError(f"({out_x}, {out_y}) and ({in_x}, {in_y}) do not meet: {out_word} and {in_word}")
+        print(f"  lane {lane}: tile ({last_tile}, {last_row}) beat 127 word ({out_x}, {out_y}) and tile (0, {next_row}) "
+              f"beat 0 word ({in_x}, {in_y}): window column {out_word[0]} row {out_word[1]}, bank {out_word[2]} "
+              f"word {out_word[3]}")
+        words.append((out_x, out_y, in_x, in_y))
+    return words
+
+
+def turn(run: Run, tile_config: m.Config, view: int, last_row: int, next_view: int, next_row: int,
+         source_hole: bool) -> tuple[int, int]:
+    """Seed, the last three tiles of a row and the first two after the turn; gives (last tile, target tile)."""
+    words = turn_words(tile_config, last_row, next_row)
+
+    # the seed tile writes the words that beat 0 after the turn reads, with confidence 1
+    seed_special = {}
+    for lane in range(2):
+        column, row = lane, 8
+        x = column + TURN_SEED_MV[0]
+        y = 16 * next_row + row + TURN_SEED_MV[1]
+        assert (x, y) == words[lane][2:], ((x, y), words[lane])
+        seed_special[(column, row)] = m.pack_pixel(*TURN_SEED_RGB[lane], TURN_SEED_DEPTH, False)
+    run.add_tile(next_view, 0, next_row, TURN_SEED_MV, tile_config, special=seed_special)
+
+    width = tile_config.frame_width
+    run.add_tile(view, width - 3, last_row, run.random_mv(), tile_config)
+    run.add_tile(view, width - 2, last_row, run.random_mv(), tile_config)
+    source_special = {(14, 15): m.pack_pixel(*TURN_SOURCE_RGB[0], TURN_SOURCE_DEPTH, False),
+                      (15, 15): m.pack_pixel(*TURN_SOURCE_RGB[1], TURN_SOURCE_DEPTH, source_hole)}
+    last = run.add_tile(view, width - 1, last_row, TURN_SOURCE_MV, tile_config, special=source_special)
+
+    # a hole on word 0, and on word 1 a pixel that blends into the seeded word but would replace a
+    # forwarded one, so a forward from beat 127 shows in the output and in the frame buffer
+    target_special = {(0, 0): m.pack_pixel(0, 0, 0, 0, True),
+                      (1, 0): m.pack_pixel(*TURN_TARGET_RGB, TURN_TARGET_DEPTH, False)}
+    target = run.add_tile(next_view, 0, next_row, TURN_TARGET_MV, tile_config, special=target_special)
+    run.add_tile(next_view, 1, next_row, run.random_mv(), tile_config)
+
+    # the same stream with the words of beat 127 forwarded must differ
+    replay = m.Model(m.FrameBuffer(run.initial))
+    for tile, item in zip(run.tiles[:target], run.configs[:target]):
+        replay.process_tile(tile, item)
+    for lane in range(2):
+        if lane == 1 and source_hole:
+            continue
+        forwarded = m.pack_word(m.pack_rgb(*TURN_SOURCE_RGB[lane]), TURN_SOURCE_DEPTH, 1)
+        replay.frame_buffer.write(next_view, words[lane][3], words[lane][2], forwarded)
+    wrong = replay.process_tile(run.tiles[target], run.configs[target])
+    right = run.outputs[128 * target:128 * (target + 1)]
+    word = (next_view, words[1][3], words[1][2])
+    if wrong[0] == right[0] or not source_hole and replay.frame_buffer.read(*word) == run.peek(*word):
+        raise RuntimeError(f"{run.name}: a forward from beat 127 of tile {last} would not show")
+
+    # a hole on the out-of-frame word reads confidence zero, though its bank word holds the seed
+    if source_hole:
+        slot = run.outputs[128 * last + 127] >> 32
+        if slot != m.TAG_SPATIAL << 30 | m.pack_rgb(*TURN_SOURCE_RGB[0]):
+            raise RuntimeError(f"{run.name}: beat 127 of tile {last} is not filled from its left neighbour")
+    print(f"  beat 0 of tile {target}: 0x{right[0]:016x}, 0x{wrong[0]:016x} after a forward; word 1 "
+          f"0x{run.peek(*word):013x}, 0x{replay.frame_buffer.read(*word):013x} after a forward")
+    return last, target
+
+
 def vectors() -> Run:
-    run = Run("vectors", 0x7EC7025)
+    # only view 2 starts aged; the row turns use views 3 and 4 from a zeroed frame buffer
+    run = Run("vectors", 0x7EC7025, aged_views=1 << 2)
     frame = config(3, 300, 9, 37)
-    run.config_table = [frame]
+    run.config_table = [frame, DEFAULT]
     view = 2
     # raw motion vectors; components outside -8 to +8 are clamped by the block
     plan = {
@@ -361,6 +474,13 @@ def vectors() -> Run:
     for tile_y in range(3):
         for tile_x in range(frame.frame_width):
             run.add_tile(view, tile_x, tile_y, plan[tile_y][tile_x], frame, special=special.get((tile_x, tile_y)))
+
+    # then a 1920-pixel frame: a row turn, one with a hole on the out-of-frame word, and the view turn
+    # below the padding rows
+    run.markers = [len(run.tiles)]
+    for view, last_row, next_view, next_row, hole in ((3, 4, 3, 5, False), (3, 8, 3, 9, True), (3, 67, 4, 0, False)):
+        print(f"vectors: turn from view {view} tile row {last_row} to view {next_view} tile row {next_row}")
+        run.markers += turn(run, DEFAULT, view, last_row, next_view, next_row, hole)
     return run
 
 
@@ -450,6 +570,16 @@ def ring() -> Run:
     return run
 
 
+# held commits: one point during the reset, one at each of the first ring edges after it, and one at
+# each offset of the fall after the commit's data byte
+COMMIT_RISE_EDGES = 5
+COMMIT_FALL_OFFSETS_PS = [1500, 7000, 12000, 17000, 22000, 27000, 28000]
+# The commit is still pending when the reset reaches the ring side at these offsets, at every clk phase.
+# At 17 and 27 ns the clk side's reset drops the acknowledge within one clk period of a ring edge, so
+# either outcome can occur there.
+COMMIT_HELD_OFFSETS_PS = [1500, 7000, 28000]
+
+
 def reset_core() -> Run:
     run = Run("reset_core", 0xC02E)
     frame = config(4, 80, 6, 48)
@@ -483,8 +613,49 @@ def reset_core() -> Run:
     for column, y in points:
         run.add_tile(4, 1, 64, run.random_mv(), DEFAULT, changing=False)
         run.add_tile(4, 1 if column <= 4 else 2, 64, run.random_mv(), DEFAULT, changing=False)
+
+    # a core reset while beat 57 of a tile is offered, then two whole tiles from beat 0 of a fresh one
+    cut_offered = run.add_tile(4, 3, 64, run.random_mv(), DEFAULT, changing=False)
+    run.add_tile(4, 5, 65, run.random_mv(), DEFAULT)
+    run.add_tile(4, 6, 65, run.random_mv(), DEFAULT)
+
+    # Commits written during a core reset, in each of the first ring cycles after it, and pending when
+    # it starts. Every point ends with a probe, which passes unchanged only under the committed width.
+    held = config(5, 0x0321, 6, 40)
+    run.config_table.append(held)
+    rise_probes = [run.make_tile(2, held.frame_width, 0, (0, 0), held) for _ in range(1 + COMMIT_RISE_EDGES)]
+
+    # A fall point's probe runs under the reset values when the reset clears its commit. That probe lies
+    # inside the reset frame, so it is made to change no word there, and either outcome leaves the same
+    # frame buffer. Its copies under the reset values come first, so the stream ends with a held probe.
+    fall_probes = [run.make_tile(2, held.frame_width, 0, (0, 0), DEFAULT, changing=False)
+                   for _ in COMMIT_FALL_OFFSETS_PS]
+    first_cleared = len(run.tiles)
+    for tile in fall_probes:
+        run.add(tile, DEFAULT)
+    first_probe = len(run.tiles)
+    for tile in rise_probes + fall_probes:
+        run.add(tile, held)
+
+    for point, index in enumerate(range(first_probe, len(run.tiles))):
+        committed = run.outputs[128 * index:128 * (index + 1)]
+        if point > COMMIT_RISE_EDGES:
+            cleared = first_cleared + point - COMMIT_RISE_EDGES - 1
+            reset_values = run.outputs[128 * cleared:128 * (cleared + 1)]
+            if run.model.touched[cleared] or run.model.touched[index]:
+                raise RuntimeError("reset_core: a fall point's probe changes the frame buffer")
+        else:
+            reset_values = m.Model(m.FrameBuffer(run.initial)).process_tile(run.tiles[index], DEFAULT)
+        if reset_values == committed:
+            raise RuntimeError("reset_core: a probe looks the same under the reset values")
+
+    held_mask = sum(1 << point for point, offset in enumerate(COMMIT_FALL_OFFSETS_PS)
+                    if offset in COMMIT_HELD_OFFSETS_PS)
     run.markers = [cut_first, after_first, cut_second, frame_start, flushed, high_end, len(points)]
     run.markers += [m.link_address(4, y, column) for column, y in points]
+    run.markers += [cut_offered, 57, first_probe, first_cleared, COMMIT_RISE_EDGES, len(COMMIT_FALL_OFFSETS_PS),
+                    held_mask]
+    run.markers += COMMIT_FALL_OFFSETS_PS
     return run
 
 

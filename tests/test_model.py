@@ -131,6 +131,34 @@ class FrameEdges(unittest.TestCase):
         self.assertEqual(slot(outputs, 0, 127, 0), (m.TAG_TEMPORAL, confident_background(2, 7, 6) & 0x3FFFFFFF))
 
 
+class BackgroundStart(unittest.TestCase):
+
+    def test_stale_word_is_never_replaced(self):
+        # The depth gate rejects every pixel nearer than a confident word, and confidence never falls,
+        # so a stale far word outlives any number of frames. This is why the background starts at zero.
+        stale = m.pack_word(m.pack_rgb(700, 10, 10), 60000, 5)
+        scene = m.pack_pixel(100, 200, 300, 20000, False)
+        frames = [make_tile(0, 0, 0, 0, 0, {(5, 5): scene}) for _ in range(40)]
+        holes = make_tile(0, 0, 0, 0, 0)
+        # (5, 5) is pixel 1 of beat 42
+        self.assertEqual(m.beat_pixels(0, 0, 42), (4, 5))
+
+        def stale_start(view, y, x):
+            return stale if (view, y, x) == (0, 5, 5) else 0
+
+        outputs, frame, _ = m.run(frames + [holes], m.RESET_CONFIG, m.FrameBuffer(stale_start))
+        self.assertEqual(frame.read(0, 5, 5), stale)
+        self.assertEqual(slot(outputs, 40, 42, 1), (m.TAG_TEMPORAL, m.pack_rgb(700, 10, 10)))
+
+        outputs, frame, _ = m.run(frames + [holes], m.RESET_CONFIG, m.FrameBuffer())
+        self.assertEqual(frame.read(0, 5, 5), m.pack_word(m.pack_rgb(100, 200, 300), 20000, 15))
+        self.assertEqual(slot(outputs, 40, 42, 1), (m.TAG_TEMPORAL, m.pack_rgb(100, 200, 300)))
+
+        # the first frame already inserts over the zeroed word
+        _, frame, _ = m.run(frames[:1], m.RESET_CONFIG, m.FrameBuffer())
+        self.assertEqual(frame.read(0, 5, 5), m.pack_word(m.pack_rgb(100, 200, 300), 20000, 1))
+
+
 class SpatialFallback(unittest.TestCase):
 
     def row(self, candidates):
