@@ -4,11 +4,12 @@ SHELL := /bin/bash
 
 include tb/bench.mk
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/meshwork_thf.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci model model-unit signoff-function signoff-early
+.PHONY: all ci model model-unit signoff-function signoff-early signoff
 
 all: place
 
@@ -32,10 +33,17 @@ build/model/%.log: model/murphi/%.m
 
 # sign-off groups that CI runs
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+
+# the whole sign-off on the routed design, then the checks of our own; both always run
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # every CI step runs, and the last line counts them
 CI_STEPS := model-unit signoff-function gpl signoff-early check-floorplan-bad

@@ -15,7 +15,7 @@ row_height = 0.27
 
 tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
-for vt in os.environ["FLOW_VT"].split():
+for vt in os.environ["LAYOUT_VT"].split():
     tech.readLef(f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef")
 tech.readLef(f"{platform}/lef/fakeregfile_128x64.lef")
 design = Design(tech)

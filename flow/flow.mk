@@ -1,4 +1,4 @@
-# Meshwork-THF implementation flow, from synthesis to detailed placement
+# Meshwork-THF implementation flow, from synthesis to GDS
 # Every stage reruns only when the content of its inputs or settings changes.
 
 FLOW_DESIGN ?= meshwork_thf
@@ -8,9 +8,11 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
 FLOW_THREADS ?= 6
+PYTHON_EXE ?= python3
 
-# synthesis: LVT cells at the slow corner, SLVT added later only where timing needs it
+# synthesis: LVT cells at the slow corner; from the floorplan on, repair may swap to SLVT where timing needs it
 FLOW_VT ?= L
+LAYOUT_VT ?= L SL
 ABC_DELAY_PS ?= 900
 
 # floorplan
@@ -34,9 +36,27 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 MIN_CLK_ROUTING_LAYER ?= M4
+ROUTING_ADJUSTMENT ?= 0.25
 
-FLOW_SETTINGS = DESIGN_NAME=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' \
+# clock trees
+CLOCK_TRUNK_BUFFERS ?= 2
+CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_L
+CLOCK_ROOT_CELL ?= BUFx12_ASAP7_75t_L
+CLOCK_TREE_CELLS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+CLOCK_DELAY_STEP_PS ?= 20
+GATE_ENABLE_CELL ?= BUFx4_ASAP7_75t_L
+
+# repair after the tree, at the slow and fast corners
+REPAIR_CORNERS ?= slow fast
+SETUP_MARGIN_PS ?= 5
+HOLD_MARGIN_PS ?= 10
+# fillers and decaps of every threshold flavour in use, since a row of SLVT cells takes SLVT fill
+FILL_CELLS ?= $(foreach vt,$(LAYOUT_VT),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+GDS_ALLOW_EMPTY ?= fake.*
+
+PLACE_SETTINGS = DESIGN_NAME=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' LAYOUT_VT='$(LAYOUT_VT)' \
   RTL_FILES='$(FLOW_RTL)' ABC_DELAY_PS=$(ABC_DELAY_PS) \
   CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) CORE_MARGIN_UM=$(CORE_MARGIN_UM) \
   BANK_MACRO=$(BANK_MACRO) MACRO_HALO_UM=$(MACRO_HALO_UM) MACRO_CHANNEL_UM=$(MACRO_CHANNEL_UM) \
@@ -44,9 +64,18 @@ FLOW_SETTINGS = DESIGN_NAME=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(
   PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS_CLK=$(SCAN_CHAINS_CLK) PORT_BUFFER=$(PORT_BUFFER) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER)
+BACKEND_SETTINGS = ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) CLOCK_TRUNK_BUFFERS=$(CLOCK_TRUNK_BUFFERS) CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) \
+  CLOCK_ROOT_CELL=$(CLOCK_ROOT_CELL) CLOCK_TREE_CELLS='$(CLOCK_TREE_CELLS)' GATE_ENABLE_CELL=$(GATE_ENABLE_CELL) \
+  CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) CLOCK_DELAY_STEP_PS=$(CLOCK_DELAY_STEP_PS) \
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) FILL_CELLS='$(FILL_CELLS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
+FLOW_SETTINGS = $(PLACE_SETTINGS) $(BACKEND_SETTINGS)
 FLOW_ENV = env $(FLOW_SETTINGS)
+
+# Stages up to detailed placement rerun only when their own settings change.
+PLACE_STAGE_SETTINGS = $(filter-out FLOW_THREADS=%,$(PLACE_SETTINGS))
 STAGE_SETTINGS = $(filter-out FLOW_THREADS=%,$(FLOW_SETTINGS))
 FLOW_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+FLOW_OPENROAD_CORNERS = $(FLOW_ENV) FLOW_CORNERS='$(REPAIR_CORNERS)' $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 FLOW_PYTHON = $(FLOW_ENV) $(OPENROAD) -python -exit -threads $(FLOW_THREADS)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
@@ -57,7 +86,8 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan scan place gpl gpl-report place-report place-image check-place check-place-bad check-floorplan check-floorplan-bad flow-clean flow-force
+PHONY_STAGES = cts route final gds route-report route-image
+.PHONY: $(PHONY_STAGES) synth floorplan scan place gpl gpl-report place-report place-image check-place check-place-bad check-floorplan check-floorplan-bad flow-clean flow-force
 
 flow-force:
 
@@ -84,7 +114,7 @@ synth: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.sdc
 FLOORPLAN_SCRIPTS = flow/load.tcl flow/die_size.py flow/floorplan.tcl flow/macro_place.py flow/floorplan_grid.tcl flow/pins.tcl flow/pdn.tcl
 
 $(FLOW_BUILD)/2_floorplan.stamp: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.sdc flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.sdc $(FLOORPLAN_SCRIPTS),$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.sdc $(FLOORPLAN_SCRIPTS),$(PLACE_STAGE_SETTINGS))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.stamp
 	$(FLOW_PYTHON) flow/die_size.py > $(FLOW_LOGS)/2_0_die_size.log 2>&1 || { tail $(FLOW_LOGS)/2_0_die_size.log; exit 1; }
@@ -107,7 +137,7 @@ scan: $(FLOW_BUILD)/2_scan_swap.odb
 
 # 4 global placement, then scan chains by location
 $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/2_scan_swap.odb $(FLOW_BUILD)/1_synth.sdc flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/2_scan_swap.odb $(FLOW_BUILD)/1_synth.sdc flow/load.tcl flow/global_place.tcl flow/pins.tcl flow/scan_stitch.py,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/2_scan_swap.odb $(FLOW_BUILD)/1_synth.sdc flow/load.tcl flow/global_place.tcl flow/pins.tcl flow/scan_stitch.py,$(PLACE_STAGE_SETTINGS))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp
 	$(FLOW_OPENROAD) flow/global_place.tcl > $(FLOW_LOGS)/3_1_global_place.log 2>&1 || { tail $(FLOW_LOGS)/3_1_global_place.log; exit 1; }
@@ -155,7 +185,7 @@ check-place-bad: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/$(FLOW_DESIGN).func.sdc
 
 # 5 repair, detailed placement and setup repair at the slow corner
 $(FLOW_BUILD)/3_place_detailed.stamp: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/1_synth.sdc flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/1_synth.sdc flow/load.tcl flow/detail_place.tcl,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/1_synth.sdc flow/load.tcl flow/detail_place.tcl,$(PLACE_STAGE_SETTINGS))
 
 $(FLOW_BUILD)/3_place_detailed.odb: $(FLOW_BUILD)/3_place_detailed.stamp
 	$(FLOW_OPENROAD) flow/detail_place.tcl > $(FLOW_LOGS)/3_3_detail_place.log 2>&1 || { tail $(FLOW_LOGS)/3_3_detail_place.log; rm -f $@; exit 1; }
@@ -184,6 +214,76 @@ place-image: $(FLOW_BUILD)/3_place_detailed.odb
 	$(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/3_place_detailed.def IMAGE_FILE=$(FLOW_BUILD)/reports/3_place_detailed.png \
 	  klayout -zz -r flow/image.py > $(FLOW_LOGS)/3_5_image.log 2>&1 || { tail $(FLOW_LOGS)/3_5_image.log; exit 1; }
 	@echo $(FLOW_BUILD)/reports/3_place_detailed.png
+
+# 6 clock trees, then setup and hold repair at both corners
+$(FLOW_BUILD)/4_1_cts.stamp: $(FLOW_BUILD)/3_place_detailed.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/3_place_detailed.odb $(FLOW_BUILD)/1_synth.sdc flow/load.tcl flow/cts.tcl,$(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/4_1_cts.stamp
+	$(FLOW_OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/4_1_cts.log 2>&1 || { tail $(FLOW_LOGS)/4_1_cts.log; rm -f $@; exit 1; }
+	@grep -E "^(trunk|tree nets|leaf|bank clock)" $(FLOW_LOGS)/4_1_cts.log
+
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/4_1_cts.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/4_1_cts.odb flow/load.tcl flow/cts_repair.tcl,$(STAGE_SETTINGS) $(REPAIR_CORNERS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp
+	$(FLOW_OPENROAD_CORNERS) flow/cts_repair.tcl > $(FLOW_LOGS)/4_2_cts_repair.log 2>&1 || { tail $(FLOW_LOGS)/4_2_cts_repair.log; rm -f $@; exit 1; }
+	@grep -E "^(worst slack|tns)" $(FLOW_LOGS)/4_2_cts_repair.log | tail -3
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+# 7 global route with repair, detailed route, antennas and fill
+$(FLOW_BUILD)/5_1_grt.stamp: $(FLOW_BUILD)/4_cts.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/4_cts.odb flow/load.tcl flow/global_route.tcl,$(STAGE_SETTINGS) $(REPAIR_CORNERS))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.stamp
+	$(FLOW_OPENROAD_CORNERS) flow/global_route.tcl > $(FLOW_LOGS)/5_1_global_route.log 2>&1 || { tail $(FLOW_LOGS)/5_1_global_route.log; rm -f $@; exit 1; }
+	@grep -E "^(worst slack|tns)" $(FLOW_LOGS)/5_1_global_route.log | tail -3
+
+$(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl,$(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
+	$(FLOW_OPENROAD) flow/detail_route.tcl > $(FLOW_LOGS)/5_2_detail_route.log 2>&1 || { tail $(FLOW_LOGS)/5_2_detail_route.log; rm -f $@; exit 1; }
+	@grep -E "violations|ANT-" $(FLOW_LOGS)/5_2_detail_route.log | tail -3
+
+route: $(FLOW_BUILD)/5_2_route.odb
+
+# 8 final database, DEF and netlist, then the GDS with the cells as instances
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl flow/flow.mk
+	$(FLOW_OPENROAD) flow/final.tcl > $(FLOW_LOGS)/6_1_final.log 2>&1 || { tail $(FLOW_LOGS)/6_1_final.log; rm -f $@; exit 1; }
+
+final: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(FLOW_BUILD) --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MACRO).lef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	$(FLOW_ENV) klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,$(LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_2_gds.log 2>&1 || { tail $(FLOW_LOGS)/6_2_gds.log; exit 1; }
+	@if grep -E "ERROR|WARN.*via" $(FLOW_LOGS)/6_2_gds.log; then echo "GDS merge reported errors"; exit 1; fi
+	mv $@.new $@
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/reports/6_final.txt: $(FLOW_BUILD)/6_final.odb flow/report_route.tcl
+	$(FLOW_ENV) FLOW_CORNERS='$(REPAIR_CORNERS)' REPORT_FILE=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_route.tcl > $(FLOW_LOGS)/6_3_report.log 2>&1 || { tail $(FLOW_LOGS)/6_3_report.log; rm -f $@; exit 1; }
+	@grep -A1 -E "^== (worst setup slack|worst hold slack)" $@
+
+route-report: $(FLOW_BUILD)/reports/6_final.txt
+	cp $< runs/$(FLOW_DESIGN)_route.txt
+	@echo runs/$(FLOW_DESIGN)_route.txt
+
+route-image: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/reports/6_final.png \
+	  klayout -zz -r flow/image.py > $(FLOW_LOGS)/6_4_image.log 2>&1 || { tail $(FLOW_LOGS)/6_4_image.log; exit 1; }
+	@echo $(FLOW_BUILD)/reports/6_final.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -7,7 +7,7 @@ platform = os.environ["PLATFORM_DIR"]
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
-    *[f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in os.environ["FLOW_VT"].split()],
+    *[f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in os.environ["LAYOUT_VT"].split()],
     f"{platform}/lef/{os.environ['BANK_MACRO']}.lef",
 ]
 options.lefdef_config.macro_resolution_mode = 1
