@@ -292,6 +292,7 @@ module thf_mover
   logic [HALVES-1:0] complete;
   logic [HALVES-1:0] overlap;
   logic [HALVES-1:0] retarget;
+  logic [HALVES-1:0] handover;
   logic [HALVES-1:0] request_candidate;
   logic [HALVES-1:0] evict_candidate;
   logic [HALVES-1:0] lane_held;
@@ -322,6 +323,7 @@ module thf_mover
                   & ~outstanding[h]
                   & ~refill_holds[h]
                   & ~(old_valid[h] & held_valid[h] & dirty[h]);
+      handover[h] = retarget[h] & held_valid[h] & dirty[h];
       request_candidate[h] = held_valid[h]
                            & held_matches[h]
                            & ~want_stale
@@ -385,15 +387,13 @@ module thf_mover
 
   logic       evict_issue;
   logic [2:0] evict_half;
-  logic       wb_load;
-  logic       wb_accept;
+  logic       head_complete;
   logic [2:0] wb_half;
   logic       wb_last;
 
   assign evict_half = pick(evict_candidate, want_phase);
   assign evict_issue = (evict_candidate != '0) & ~slot_valid[slot_tail];
-  assign wb_load = slot_valid[slot_head] & (slot_arrived[slot_head] == 8'hff) & (~wb_valid | wb_ready);
-  assign wb_accept = wb_valid & wb_ready;
+  assign head_complete = slot_valid[slot_head] & (slot_arrived[slot_head] == 8'hff);
 
   // bank reads, oldest slot first
   logic [BANKS-1:0]                 read_taken;
@@ -435,18 +435,9 @@ module thf_mover
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid <= '0;
-      slot_head <= '0;
       slot_tail <= '0;
-    end else begin
-      if (evict_issue) begin
-        slot_valid[slot_tail] <= 1'b1;
-        slot_tail <= slot_tail + SLOT_BITS'(1);
-      end
-      if (wb_load) begin
-        slot_valid[slot_head] <= 1'b0;
-        slot_head <= slot_head + SLOT_BITS'(1);
-      end
+    end else if (evict_issue) begin
+      slot_tail <= slot_tail + SLOT_BITS'(1);
     end
   end
 
@@ -475,27 +466,84 @@ module thf_mover
     end
   end
 
-  // write-back register
-  data_t wb_words [LINK_WORDS];
+  // write-back register, and the slot and half state that its handshake moves
+  data_t                         wb_words [LINK_WORDS];
+  logic [1:0]                    wb_load;
+  logic [1:0]                    wb_valid_next;
+  logic [FRAME_ADDRESS_BITS-1:0] wb_addr_next [2];
+  logic [2:0]                    wb_half_next [2];
+  logic [1:0]                    wb_last_next;
+  data_t                         wb_words_next [2][LINK_WORDS];
+  logic [EVICT_SLOTS-1:0]        slot_valid_next [2];
+  logic [SLOT_BITS-1:0]          slot_head_next [2];
+  logic [HALVES-1:0]             old_valid_next [2];
+  logic [5:0]                    evict_done_row_next [2][HALVES];
 
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      wb_valid <= 1'b0;
-    end else if (wb_load) begin
-      wb_valid <= 1'b1;
-    end else if (wb_ready) begin
-      wb_valid <= 1'b0;
+  // wb_ready arrives late from the link, so we work out each next state for both of its values
+  // (index 1 for wb_ready high), and wb_ready selects between them last
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic accept;
+      wb_load[r] = head_complete & (~wb_valid | 1'(r));
+      accept = wb_valid & 1'(r);
+
+      wb_valid_next[r] = ~port_reset & (wb_load[r] | (wb_valid & ~accept));
+      wb_addr_next[r] = wb_load[r] ? slot_address[slot_head] : wb_addr;
+      wb_half_next[r] = wb_load[r] ? slot_half[slot_head] : wb_half;
+      wb_last_next[r] = wb_load[r] ? slot_last[slot_head] : wb_last;
+      for (int i = 0; i < LINK_WORDS; i++) begin
+        wb_words_next[r][i] = wb_load[r] ? slot_data[slot_head][i] : wb_words[i];
+      end
+
+      slot_valid_next[r] = slot_valid;
+      slot_head_next[r] = slot_head;
+      if (reset) begin
+        slot_valid_next[r] = '0;
+        slot_head_next[r] = '0;
+      end else begin
+        if (evict_issue) begin
+          slot_valid_next[r][slot_tail] = 1'b1;
+        end
+        if (wb_load[r]) begin
+          slot_valid_next[r][slot_head] = 1'b0;
+          slot_head_next[r] = slot_head + SLOT_BITS'(1);
+        end
+      end
+
+      for (int h = 0; h < HALVES; h++) begin
+        old_valid_next[r][h] = old_valid[h];
+        evict_done_row_next[r][h] = evict_done_row[h];
+        if (reset) begin
+          old_valid_next[r][h] = 1'b0;
+        end else begin
+          if (handover[h]) begin
+            old_valid_next[r][h] = 1'b1;
+            evict_done_row_next[r][h] = first_row(held[h].top);
+          end
+          if (wb_load[r] & (slot_half[slot_head] == 3'(h))) begin
+            evict_done_row_next[r][h] = evict_done_row[h] + 6'd1;
+          end
+          if (accept & wb_last & (wb_half == 3'(h))) begin
+            old_valid_next[r][h] = 1'b0;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wb_load) begin
-      wb_addr <= slot_address[slot_head];
-      wb_half <= slot_half[slot_head];
-      wb_last <= slot_last[slot_head];
-      for (int i = 0; i < LINK_WORDS; i++) begin
-        wb_words[i] <= slot_data[slot_head][i];
-      end
+    wb_valid <= wb_ready ? wb_valid_next[1] : wb_valid_next[0];
+    wb_addr <= wb_ready ? wb_addr_next[1] : wb_addr_next[0];
+    wb_half <= wb_ready ? wb_half_next[1] : wb_half_next[0];
+    wb_last <= wb_ready ? wb_last_next[1] : wb_last_next[0];
+    for (int i = 0; i < LINK_WORDS; i++) begin
+      wb_words[i] <= wb_ready ? wb_words_next[1][i] : wb_words_next[0][i];
+    end
+    slot_valid <= wb_ready ? slot_valid_next[1] : slot_valid_next[0];
+    slot_head <= wb_ready ? slot_head_next[1] : slot_head_next[0];
+    old_valid <= wb_ready ? old_valid_next[1] : old_valid_next[0];
+    for (int h = 0; h < HALVES; h++) begin
+      evict_done_row[h] <= wb_ready ? evict_done_row_next[1][h] : evict_done_row_next[0][h];
     end
   end
 
@@ -507,51 +555,64 @@ module thf_mover
 
   // refill requests and their tags, answered in order
   logic [2:0]          request_half;
-  logic                request_issue;
+  logic [1:0]          issue_if_ready;
   logic [2:0]          tag_memory [REFILL_TAGS];
   logic [TAG_BITS-1:0] tag_write;
   logic [TAG_BITS-1:0] tag_read;
   logic [TAG_BITS:0]   tag_count;
   logic [2:0]          tag_head;
-  logic                refill_capture;
 
   assign request_half = pick(request_candidate, want_phase);
-  assign request_issue = (request_candidate != '0)
-                       & (~rf_req_valid | rf_req_ready)
-                       & (tag_count != (TAG_BITS + 1)'(REFILL_TAGS));
   assign tag_head = tag_memory[tag_read];
 
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      rf_req_valid <= 1'b0;
-    end else if (request_issue) begin
-      rf_req_valid <= 1'b1;
-    end else if (rf_req_ready) begin
-      rf_req_valid <= 1'b0;
+  // rf_req_ready arrives late from the link too, so every state that a request moves is worked out for
+  // both of its values (index 1 for rf_req_ready high), and rf_req_ready selects last
+  logic [1:0]                    rf_req_valid_next;
+  logic [FRAME_ADDRESS_BITS-1:0] request_address;
+  logic [2:0]                    tag_memory_next [2][REFILL_TAGS];
+  logic [TAG_BITS-1:0]           tag_write_next [2];
+  logic [5:0]                    request_row_next [2][HALVES];
+
+  assign issue_if_ready[0] = (request_candidate != '0)
+                           & ~rf_req_valid
+                           & (tag_count != (TAG_BITS + 1)'(REFILL_TAGS));
+  assign issue_if_ready[1] = (request_candidate != '0)
+                           & (tag_count != (TAG_BITS + 1)'(REFILL_TAGS));
+  assign request_address = link_address(held[request_half].view, held[request_half].tile_y,
+                                        held[request_half].column, request_row[request_half]);
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      rf_req_valid_next[r] = ~port_reset & (issue_if_ready[r] | (rf_req_valid & ~1'(r)));
+
+      for (int t = 0; t < REFILL_TAGS; t++) begin
+        tag_memory_next[r][t] = (issue_if_ready[r] & (tag_write == TAG_BITS'(t))) ? request_half : tag_memory[t];
+      end
+
+      tag_write_next[r] = reset ? '0 : tag_write + TAG_BITS'(issue_if_ready[r]);
+
+      for (int h = 0; h < HALVES; h++) begin
+        request_row_next[r][h] = request_row[h];
+        if (~reset & retarget[h]) begin
+          request_row_next[r][h] = first_row(want[h].top);
+        end else if (~reset & issue_if_ready[r] & (request_half == 3'(h))) begin
+          request_row_next[r][h] = request_row[h] + 6'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_issue) begin
-      rf_req_addr <= link_address(held[request_half].view, held[request_half].tile_y,
-                                   held[request_half].column, request_row[request_half]);
-      tag_memory[tag_write] <= request_half;
+    rf_req_valid <= rf_req_ready ? rf_req_valid_next[1] : rf_req_valid_next[0];
+    tag_write <= rf_req_ready ? tag_write_next[1] : tag_write_next[0];
+    for (int t = 0; t < REFILL_TAGS; t++) begin
+      tag_memory[t] <= rf_req_ready ? tag_memory_next[1][t] : tag_memory_next[0][t];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tag_write <= '0;
-      tag_read <= '0;
-      tag_count <= '0;
-    end else begin
-      if (request_issue) begin
-        tag_write <= tag_write + TAG_BITS'(1);
-      end
-      if (refill_capture) begin
-        tag_read <= tag_read + TAG_BITS'(1);
-      end
-      tag_count <= tag_count + (TAG_BITS + 1)'(request_issue) - (TAG_BITS + 1)'(refill_capture);
+    for (int h = 0; h < HALVES; h++) begin
+      request_row[h] <= rf_req_ready ? request_row_next[1][h] : request_row_next[0][h];
+    end
+    if (rf_req_ready ? issue_if_ready[1] : issue_if_ready[0]) begin
+      rf_req_addr <= request_address;
     end
   end
 
@@ -559,41 +620,24 @@ module thf_mover
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= '0;
-      old_valid <= '0;
       dirty <= '0;
     end else begin
       for (int h = 0; h < HALVES; h++) begin
         if (retarget[h]) begin
           held_valid[h] <= want_valid[h];
           held[h] <= want[h];
-          request_row[h] <= first_row(want[h].top);
-          answer_row[h] <= first_row(want[h].top);
           dirty[h] <= 1'b0;
-          if (held_valid[h] & dirty[h]) begin
-            old_valid[h] <= 1'b1;
-            old[h] <= held[h];
-            evict_row[h] <= first_row(held[h].top);
-            evict_done_row[h] <= first_row(held[h].top);
-          end
         end else begin
           if (tile_start & want_in_tile[h]) begin
             dirty[h] <= 1'b1;
           end
-          if (request_issue & (request_half == 3'(h))) begin
-            request_row[h] <= request_row[h] + 6'd1;
-          end
-          if (refill_capture & (tag_head == 3'(h))) begin
-            answer_row[h] <= answer_row[h] + 6'd1;
-          end
+        end
+        if (handover[h]) begin
+          old[h] <= held[h];
+          evict_row[h] <= first_row(held[h].top);
         end
         if (evict_issue & (evict_half == 3'(h))) begin
           evict_row[h] <= evict_row[h] + 6'd1;
-        end
-        if (wb_load & (slot_half[slot_head] == 3'(h))) begin
-          evict_done_row[h] <= evict_done_row[h] + 6'd1;
-        end
-        if (wb_accept & wb_last & (wb_half == 3'(h))) begin
-          old_valid[h] <= 1'b0;
         end
       end
     end
@@ -607,13 +651,11 @@ module thf_mover
   logic                    refill_oldest;
   data_t                   refill_data [REFILL_SLOTS][LINK_WORDS];
   logic                    capture_slot;
-  logic [REFILL_SLOTS-1:0] refill_valid_next;
-  logic [7:0]              refill_pending_next [REFILL_SLOTS];
+  logic [7:0]              refill_unwritten [REFILL_SLOTS];
 
   logic [BANKS-1:0]        write_taken;
   logic [BANKS-1:0]        write_slot;
 
-  assign refill_capture = rf_valid & rf_ready;
   assign capture_slot = refill_valid[0];
 
   always_comb begin
@@ -640,39 +682,13 @@ module thf_mover
 
   always_comb begin
     for (int s = 0; s < REFILL_SLOTS; s++) begin
-      refill_pending_next[s] = refill_pending[s];
+      refill_unwritten[s] = refill_pending[s];
       for (int i = 0; i < LINK_WORDS; i++) begin
         logic [3:0] bank;
         bank = bank_of(refill_half[s], 3'(i));
         if (write_taken[bank] & (write_slot[bank] == 1'(s))) begin
-          refill_pending_next[s][i] = 1'b0;
+          refill_unwritten[s][i] = 1'b0;
         end
-      end
-      refill_valid_next[s] = (refill_valid[s] & (refill_pending_next[s] != 8'h00))
-                           | (refill_capture & (capture_slot == 1'(s)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      rf_ready <= 1'b0;
-    end else begin
-      rf_ready <= refill_valid_next != '1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      refill_valid <= '0;
-      refill_oldest <= 1'b0;
-    end else begin
-      refill_valid <= refill_valid_next;
-      if (refill_capture & refill_valid_next[~capture_slot]) begin
-        refill_oldest <= ~capture_slot;
-      end else if (refill_valid_next == 2'b01) begin
-        refill_oldest <= 1'b0;
-      end else if (refill_valid_next == 2'b10) begin
-        refill_oldest <= 1'b1;
       end
     end
   end
@@ -702,18 +718,84 @@ module thf_mover
                                     evict_done_row[tag_head], answer_row[tag_head][4:0]);
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < REFILL_SLOTS; s++) begin
-      if (refill_capture & (capture_slot == 1'(s))) begin
-        refill_half[s] <= tag_head;
-        refill_row[s] <= answer_row[tag_head][4:0];
-        refill_pending[s] <= 8'hff;
-        refill_order_ok[s] <= capture_row_read;
-      end else begin
-        refill_pending[s] <= refill_pending_next[s];
-        refill_order_ok[s] <= refill_valid[s] & slot_row_read[s];
+  // refill answers
+  logic [TAG_BITS-1:0]     tag_read_next [2];
+  logic [TAG_BITS:0]       tag_count_next [2][2];
+  logic [5:0]              answer_row_next [2][HALVES];
+  logic [REFILL_SLOTS-1:0] refill_valid_next [2];
+  logic [1:0]              rf_ready_next;
+  logic [1:0]              refill_oldest_next;
+  logic [2:0]              refill_half_next [2][REFILL_SLOTS];
+  logic [4:0]              refill_row_next [2][REFILL_SLOTS];
+  logic [7:0]              refill_pending_next [2][REFILL_SLOTS];
+  logic [REFILL_SLOTS-1:0] refill_order_ok_next [2];
+
+  // rf_valid arrives late from the link, so we work out each next state for both of its values
+  // (index 1 for rf_valid high), and rf_valid selects between them last
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic                    capture;
+      logic [REFILL_SLOTS-1:0] fill;
+      logic [REFILL_SLOTS-1:0] occupied;
+      capture = 1'(v) & rf_ready;
+
+      tag_read_next[v] = reset ? '0 : tag_read + TAG_BITS'(capture);
+      for (int r = 0; r < 2; r++) begin
+        tag_count_next[r][v] = reset ? '0 : tag_count + (TAG_BITS + 1)'(issue_if_ready[r]) - (TAG_BITS + 1)'(capture);
+      end
+
+      for (int h = 0; h < HALVES; h++) begin
+        answer_row_next[v][h] = answer_row[h];
+        if (~reset & retarget[h]) begin
+          answer_row_next[v][h] = first_row(want[h].top);
+        end else if (~reset & capture & (tag_head == 3'(h))) begin
+          answer_row_next[v][h] = answer_row[h] + 6'd1;
+        end
+      end
+
+      for (int s = 0; s < REFILL_SLOTS; s++) begin
+        fill[s] = capture & (capture_slot == 1'(s));
+        occupied[s] = (refill_valid[s] & (refill_unwritten[s] != 8'h00)) | fill[s];
+        refill_half_next[v][s] = fill[s] ? tag_head : refill_half[s];
+        refill_row_next[v][s] = fill[s] ? answer_row[tag_head][4:0] : refill_row[s];
+        refill_pending_next[v][s] = fill[s] ? 8'hff : refill_unwritten[s];
+        refill_order_ok_next[v][s] = fill[s] ? capture_row_read : (refill_valid[s] & slot_row_read[s]);
+      end
+      refill_valid_next[v] = reset ? '0 : occupied;
+      rf_ready_next[v] = ~port_reset & (occupied != '1);
+
+      refill_oldest_next[v] = refill_oldest;
+      if (reset) begin
+        refill_oldest_next[v] = 1'b0;
+      end else if (capture & occupied[~capture_slot]) begin
+        refill_oldest_next[v] = ~capture_slot;
+      end else if (occupied == 2'b01) begin
+        refill_oldest_next[v] = 1'b0;
+      end else if (occupied == 2'b10) begin
+        refill_oldest_next[v] = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_read <= rf_valid ? tag_read_next[1] : tag_read_next[0];
+    if (rf_req_ready) begin
+      tag_count <= rf_valid ? tag_count_next[1][1] : tag_count_next[1][0];
+    end else begin
+      tag_count <= rf_valid ? tag_count_next[0][1] : tag_count_next[0][0];
+    end
+    for (int h = 0; h < HALVES; h++) begin
+      answer_row[h] <= rf_valid ? answer_row_next[1][h] : answer_row_next[0][h];
+    end
+    refill_valid <= rf_valid ? refill_valid_next[1] : refill_valid_next[0];
+    rf_ready <= rf_valid ? rf_ready_next[1] : rf_ready_next[0];
+    refill_oldest <= rf_valid ? refill_oldest_next[1] : refill_oldest_next[0];
+    for (int s = 0; s < REFILL_SLOTS; s++) begin
+      refill_half[s] <= rf_valid ? refill_half_next[1][s] : refill_half_next[0][s];
+      refill_row[s] <= rf_valid ? refill_row_next[1][s] : refill_row_next[0][s];
+      refill_pending[s] <= rf_valid ? refill_pending_next[1][s] : refill_pending_next[0][s];
+    end
+    refill_order_ok <= rf_valid ? refill_order_ok_next[1] : refill_order_ok_next[0];
   end
 
   // the data of a free slot follows rf_data whenever rf_ready is up, so rf_valid drives only the
@@ -765,7 +847,7 @@ module thf_mover
   // the agent answers only requests that the mover made
   always_ff @(posedge clk) begin
     if (~reset) begin
-      assert (~refill_capture | (tag_count != '0));
+      assert (~(rf_valid & rf_ready) | (tag_count != '0));
     end
   end
 
