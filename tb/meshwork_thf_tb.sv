@@ -1230,6 +1230,27 @@ module meshwork_thf_tb;
     finish_stream(STATUS_TILE | STATUS_IDLE, 1'b0);
   endtask
 
+  // A snapshot after a core reset must be seen to change registers 0x10 to 0x18, so the one before the
+  // reset has to read otherwise: a counter above zero when asked for, or else at least STATUS.
+  task automatic snapshot_before_reset(input bit require_count);
+    bit counts_clear;
+    snapshot();
+    counts_clear = snapshot_counts[0] == 0 && snapshot_counts[1] == 0 && snapshot_counts[2] == 0 &&
+                   snapshot_counts[3] == 0;
+    if (require_count && counts_clear) fail("every counter reads zero before the core reset");
+    else if (counts_clear && snapshot_status == STATUS_IDLE)
+      fail("registers 0x10 to 0x18 read the cleared values before the core reset");
+  endtask
+
+  // a snapshot held over a core reset copies the cleared counters and STATUS
+  task automatic check_reset_snapshot(input realtime rise);
+    wait_control_clear(2, rise, HELD_COMMIT_NS);
+    read_snapshot();
+    check_status(STATUS_IDLE, 8'hFF);
+    for (int k = 0; k < 4; k++)
+      if (snapshot_counts[k] !== 16'd0) fail($sformatf("counter %0d reads %0d after the core reset", k, snapshot_counts[k]));
+  endtask
+
   // the probe tile of a point passes unchanged only under the committed width
   task automatic send_probe(inout int probe_tile);
     restart(probe_tile, probe_tile + 1);
@@ -1240,7 +1261,8 @@ module meshwork_thf_tb;
   // Commits written during a core reset, in each of the first ring cycles after it, and pending when
   // it starts. Each stays pending until it completes after the reset, and the next tile then uses it.
   // A commit whose handshake completes before the reset reaches the ring side is cleared instead, and
-  // its probe is then the copy that runs under the reset values.
+  // its probe is then the copy that runs under the reset values. A snapshot written with the commit
+  // during the reset or in those ring cycles copies the cleared counters and STATUS.
   task automatic held_commits(input int slot, input int reset_slot, input int first_marker);
     realtime taken;
     realtime rise;
@@ -1263,6 +1285,7 @@ module meshwork_thf_tb;
     held_mask = marker(first_marker + 4);
 
     // shadows, then a commit with a snapshot, all written while rst_n is low
+    snapshot_before_reset(1'b1);
     guard_edges(0.3);
     rst_n = 1'b0;
     repeat (4) @(posedge ring_clk);
@@ -1274,16 +1297,16 @@ module meshwork_thf_tb;
     rst_n = 1'b1;
     rise = $realtime;
     wait_control_clear(0, rise, HELD_COMMIT_NS);
-    wait_control_clear(2, rise, HELD_COMMIT_NS);
-    read_snapshot();
-    check_status(STATUS_IDLE, 8'hFF);
-    for (int k = 0; k < 4; k++)
-      if (snapshot_counts[k] !== 16'd0) fail($sformatf("counter %0d reads %0d after the core reset", k, snapshot_counts[k]));
+    check_reset_snapshot(rise);
     $display("commit and snapshot written during the core reset: probe tile %0d", probe_tile);
     send_probe(probe_tile);
 
-    // a commit whose data byte is taken at ring edge k after rst_n rises
+    // A commit and snapshot whose data byte is taken at ring edge k after rst_n rises. One taken in the
+    // last ring cycle of the reset is held only by its own write, since its pending bit is not set yet.
+    // The probes count no pixels, so the snapshot before each reset differs from the cleared one at
+    // least in STATUS.
     for (int k = 1; k <= rise_edges; k++) begin
+      snapshot_before_reset(1'b0);
       @(posedge ring_clk);
       first_edge = $realtime;
       fork
@@ -1294,14 +1317,15 @@ module meshwork_thf_tb;
         end
         begin
           repeat (1 + k) @(posedge ring_clk);
-          control(COMMIT, taken);
+          control(COMMIT | SNAPSHOT, taken);
         end
       join
       if (rise < first_edge + 4 * RING_PERIOD_NS || rise > first_edge + 5 * RING_PERIOD_NS ||
           taken - (first_edge + (4 + k) * RING_PERIOD_NS) > 0.001 || first_edge + (4 + k) * RING_PERIOD_NS - taken > 0.001)
         fail($sformatf("the commit's data byte was not taken at ring edge %0d after rst_n rose", k));
       wait_control_clear(0, rise, HELD_COMMIT_NS);
-      $display("commit at ring edge %0d after rst_n rose: probe tile %0d", k, probe_tile);
+      check_reset_snapshot(rise);
+      $display("commit and snapshot at ring edge %0d after rst_n rose: probe tile %0d", k, probe_tile);
       send_probe(probe_tile);
     end
 
