@@ -8,6 +8,8 @@ include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/meshwork_thf.toml
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci model model-unit signoff-function signoff-early signoff
 
@@ -41,7 +43,7 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # the whole sign-off on the routed design, then the checks of our own; both always run
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

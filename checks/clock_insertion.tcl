@@ -35,6 +35,8 @@ foreach net [$block getNets] {
     break
   }
 }
+# propagated before the parasitics, so that the clock nets get the clock wire estimate
+set_propagated_clock [all_clocks]
 if {$routed} {
   set spef $::env(CHECK_WORK)/clock_insertion.spef
   define_process_corner -ext_model_index 0 X
@@ -48,35 +50,34 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 
-# late rise arrival at every register clock pin, and at the banks' clock pins on clk
-set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(BANK_MACRO)"] -filter "is_clock"]
+# The latest and earliest clock pin of each clock, as the timer's latency report gives them at SS
+# with the late and early derate. Every register pin must be reached by the tree.
 set passed 1
 set figures {}
 foreach clock {clk ring_clk} {
-  set pins [all_registers -clock $clock -clock_pins]
-  if {$clock eq "clk"} {
-    set pins [concat $pins $bank_pins]
-  }
-  set worst 0.0
-  set worst_pin none
-  set missing 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-      incr missing
-      continue
-    }
-    if {$arrival > $worst} {
-      set worst $arrival
-      set worst_pin [get_full_name $pin]
+  tee -variable text -quiet [list report_clock_latency -clock $clock]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[string match "fall -> fall*" $line]} break
+    if {[regexp {^\s*([-0-9.]+)\s+network latency\s+(\S+)\s*$} $line -> value pin]} {
+      lappend found $value $pin
     }
   }
-  if {$missing > 0 || $worst > $limit} {
+  if {[llength $found] != 4} {
+    result 0 "no latency report for $clock"
+  }
+  lassign $found earliest early_pin latest late_pin
+  set unreached 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property $pin is_clock] ne "1" && [llength [get_clocks -quiet -of_objects $pin]] == 0} {
+      incr unreached
+    }
+  }
+  if {$unreached > 0 || $latest > $limit} {
     set passed 0
   }
-  lappend figures [format "%s %.1f ps at %s over %d pins%s" $clock $worst $worst_pin [llength $pins] \
-    [expr {$missing ? ", $missing without arrival" : ""}]]
+  lappend figures [format "%s %.1f ps at %s (earliest %.1f ps at %s)%s" $clock $latest $late_pin $earliest $early_pin \
+    [expr {$unreached ? ", $unreached register pins unreached" : ""}]]
 }
 result $passed "[join $figures {, }], limit $limit ps (SS, late derate, $parasitics)"

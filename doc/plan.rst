@@ -537,6 +537,17 @@ proved equivalent to its RTL patch and signed off again with the same limits.
        spatial fallback
      - the ring and configuration registers, and the temporal flag next to G
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cac8b8c``. The first routed pass (run R1) was made on it, and no report
+or failing test of that pass called for another RTL change. From here on an RTL change needs a reason
+from a report, a review or a failing test, and the two ECOs are scripts on the routed database.
+
+The outline is fixed with the freeze: a die of 202.878 x 135.270 um (3:2, 27,443 um²) with a core of
+198.558 x 130.950 um, from the scan netlist of 61,892 cells and twelve banks at a starting utilization
+of 45.99% (R1).
+
 Measured
 --------
 
@@ -550,11 +561,19 @@ typical-only SRAM model and is an estimate until the full sign-off run.
    * - Item
      - Result
    * - cells after synthesis
-     - 62,311 at reach 4, 64,633 at 8, 67,619 at 15 (S1); the routed count is not yet measured
+     - 62,311 at reach 4, 64,633 at 8, 67,619 at 15 (S1); 61,904 at the freeze (R1)
+   * - cells after routing
+     - 77,811 standard cells, 10,034 of them hold buffers added after the tree (R1), against about 48,000
+       planned
+   * - routed timing, sign-off
+     - setup -28.5 ps at SS on 417 endpoints, hold +1.4 ps at every corner (R1); bank paths are estimates
+   * - clock tree
+     - 279.3 to 430.4 ps at SS with derates (the latest at a bank clock pin), port registers within
+       53.5 ps of their mean (R1)
    * - ``FALLBACK_REACH`` chosen
      - 4, the nearest to the planned size (S1)
    * - outline
-     - die 203.04 x 135.27 um, core 198.72 x 130.95 um, 46.03% starting utilization (P2); fixed at RTL freeze
+     - die 202.878 x 135.270 um, core 198.558 x 130.950 um, 45.99% starting utilization (R1), fixed at the RTL freeze
    * - placed timing at SS, ideal clocks
      - WNS -30.0 ps, TNS -0.32 ns, worst on the link ports; every lane register keeps at least 185.8 ps, the G stage's insert decision being the worst (P2)
    * - throughput

@@ -264,10 +264,10 @@ $(FLOW_BUILD)/klayout.lyt: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	$(FLOW_ENV) klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,$(LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final.new.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_2_gds.log 2>&1 || { tail $(FLOW_LOGS)/6_2_gds.log; exit 1; }
 	@if grep -E "ERROR|WARN.*via" $(FLOW_LOGS)/6_2_gds.log; then echo "GDS merge reported errors"; exit 1; fi
-	mv $@.new $@
+	mv $(FLOW_BUILD)/6_final.new.gds $@
 
 gds: $(FLOW_BUILD)/6_final.gds
 

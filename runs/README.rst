@@ -1,8 +1,9 @@
 Meshwork-THF runs
 =================
 
-Each row is one flow run on the full design. Timing is setup at the SS corner (0.63 V, 100 C) with
-ideal clocks, 5% OCV, 10% on the banks and 28 ps uncertainty, as the placement report gives it.
+Each row is one flow run on the full design. For the placement runs, timing is setup at the SS corner
+(0.63 V, 100 C) with ideal clocks, 5% OCV, 10% on the banks and 28 ps uncertainty, as the placement
+report gives it. For R1 it is the sign-off run's, on extracted parasitics with propagated clocks.
 Figures that depend on the banks' timing rest on the typical-only SRAM model and are estimates.
 
 .. list-table::
@@ -58,6 +59,16 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - not routed
      - 67,757
      - 48%
+   * - R1
+     - cac8b8c, reach 4, eight threads
+     - GDS and full sign-off (SIGNOFF FAIL, every miss in signoff/pending)
+     - -28.5
+     - -4.6
+     - +1.4 ps, all corners
+     - 0
+     - 0 routing violations; drc passes
+     - 77,811
+     - 52%
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, and for the mutants `m1_mutants.rst`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R1 are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

@@ -6,27 +6,31 @@ caches a 48 x 32 pixel window of it in twelve 1R1W SRAM banks, and fills every h
 background or from the nearest valid pixel of its tile row. It is one flat ASAP7 block, `meshwork_thf`,
 closed at 943 ps (1.06 GHz).
 
-![Placed layout](runs/meshwork_thf_place.png)
+![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the placed design of run P2 (runs/README.rst): twelve `fakeregfile_128x64` banks in
-six facing pairs across the upper part of the core under the link pins of the north edge, pixels in at the west
-edge and out at the east.
+The picture is the routed design of run R1 (runs/README.rst): twelve `fakeregfile_128x64` banks in six
+facing pairs across the upper part of the core under the link pins of the north edge, pixels in at the
+west edge and out at the east, drawn up to M4.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, the bench passes, and the flow has
-reached detailed placement. Clock tree, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The RTL is frozen at commit `cac8b8c` (doc/plan.rst, RTL freeze),
+and its first routed pass reached GDS with no routing violation. The full sign-off on it ends in
+SIGNOFF FAIL, and every miss stands in signoff/pending with its figure: setup at SS, clock slew and
+port-register skew, a few slew misses, the unbounded scan-enable crossings, partial parasitics on the
+port nets (which stop the power and IR checks), and the RTL-to-netlist proof.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 943 ps | placed WNS -30.0 ps, TNS -0.32 ns at SS, ideal clocks; G stage keeps 185.8 ps | P2, 7c2cc23 |
-| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | bench, 7c2cc23 |
-| Size | about 48,000 instances | 62,282 cells synthesized (reach 4); routed count not yet known | S1, P2 |
-| Starting utilization | 46% | 46.03% at the start, 47% placed | P2 |
-| Insertion delay | at most 350 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 28% of cells | 0% (LVT only so far) | P2 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Port budgets | 380 ps pixel, 515 ps link, 5 ns ring | in the SDC; judged with the tree | |
+| Core clock | 943 ps | setup -28.5 ps at SS on 417 endpoints, hold +1.4 ps (sign-off, extracted) | R1, cac8b8c |
+| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R1 |
+| Size | about 48,000 instances | 61,904 synthesized, 77,811 routed (10,034 hold buffers) | R1 |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443 um²); 45.99% when sized, 46.17% on the scan netlist | R1 |
+| Insertion delay | at most 350 ps | 430.4 ps at the latest bank clock pin (SS, late derate) | R1 |
+| Port-register skew | 5% of the period | 53.5 ps on 3 of 10,716 port registers (limit 47.15 ps) | R1 |
+| SLVT share | at most 28% of cells | 2.25% of cells on the routed design | R1 |
+| Static IR drop | at most 3% per rail | not measured: the power check stops on the port-net parasitics | R1 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% | R1 |
 
 ## Layout of the repository
 
@@ -38,7 +42,8 @@ reached detailed placement. Clock tree, routing, GDS and the full sign-off run a
 | tb/ | self-checking top-level testbench (Verilator) |
 | tests/ | case generator, generated cases (tests/cases), model unit tests |
 | constraints/ | SDC by mode (`func`, `shift`), clocks, interfaces and crossings |
-| flow/ | synthesis, floorplan, macro and pin placement, power grid, scan and placement scripts |
+| flow/ | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and GDS scripts |
+| checks/ | the project's own checks of what sign-off does not measure |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan, interface and design-review table (reStructuredText) |
 | runs/ | run table, run records and report excerpts |
@@ -50,13 +55,27 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci`: the reference model's unit tests, `signoff run signoff/meshwork_thf.toml --only
-lock,design,bench,mutants`, the flow through global placement with its own checks (unconstrained
-endpoints, constraints that match nothing, macro legality, unconnected supplies, and
+lock,design,bench,coverage,mutants`, the flow through global placement with its own checks
+(unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, and
 flow/check_floorplan.py against the floorplan and scan targets), `signoff run --early` on the placed
 database, and the floorplan check on a damaged copy, which must fail.
 
+`make signoff` builds the whole design from the checkout (synthesis to GDS, about two hours at eight
+threads) and runs `signoff run signoff/meshwork_thf.toml` with every group in both modes, then
+`make own-checks`. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
+scan shift simulation of all nine chains in Icarus on the netlist written from the routed database,
+with chain lengths and inversions traced in the database; a four-state Icarus run in which no valid,
+ready or last output is unknown after both resets (on the synthesized netlist, since Icarus does not
+read the RTL's named assignment patterns); the clock insertion delay at SS against 350 ps; the SLVT
+share against 28%; the starting utilization and 3:2 outline of the scan netlist; and the routed instance
+count against the planned 48,000. They use the kit's cell models, renamed at run time for the flavours
+in use, and copy nothing into the repository. A check that cannot run fails, and `make own-checks-bad`
+runs each on a damaged input and fails unless every one fails. `make check-reset-sync` checks the
+reset synchronizers' structure in the synthesized netlist.
+
 Other targets: `make bench` (all bench runs locally), `make model` (the Murphi models, outside CI;
-needs Debian's rumur), `make synth`, `make floorplan`, `make place`, `make place-image`.
+needs Debian's rumur), `make synth`, `make place`, `make cts`, `make route`, `make gds`,
+`make route-image`.
 
 ## Tools
 
