@@ -68,11 +68,13 @@ set_input_delay {*}$ring_edge -max $ring_scan_budget [get_ports scan_in[8]]
 set_input_delay {*}$ring_edge -min 0 [get_ports scan_in[8]]
 
 # scan_en also reaches chain 8 and the ring clock gate, so it has a ring_clk delay as well. Each
-# domain's scan flops are timed against their own clock's copy, and the other copy is no path.
+# domain's scan flops are timed against their own clock's copy. The other copy crosses into them and
+# is bounded by one ring period instead of one core period, because the enable changes only while the
+# tester holds both clocks.
 set_input_delay {*}$ring_edge -max $ring_scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports scan_out[8]]
 set_output_delay {*}$ring_edge -min 0 [get_ports scan_out[8]]
 

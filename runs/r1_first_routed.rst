@@ -5,7 +5,11 @@ The RTL of commit ``cac8b8c`` went through every stage of the flow at eight thre
 FLOW_THREADS=8``), and ``make signoff SIGNOFF_ARGS=--record`` ran the whole sign-off on the result,
 then the project's own checks. The verdict is **SIGNOFF FAIL**: 19 checks pass, and every failed item
 stands in signoff/pending with its figure. The configuration's ``[[allow]]`` entries for the unused
-link and pixel bits were added after this run, and ``--only structure`` then passed (7 of 7).
+link and pixel bits were added after this run, and ``--only structure`` then passed (7 of 7). The run
+also failed ``constrained``: the false paths that separated scan_en's two clock copies left its paths
+between the clocks with no bound. Those copies are now bounded by one ring period, and ``--early`` on
+the placed database then passed ``constrained`` (19 of 19); the routed design was not timed again with
+that change.
 
 Stages
 ------
@@ -63,10 +67,6 @@ Setup at SS is -28.5 ps on 417 endpoints and hold passes at every corner (+1.4 p
    * - clocks
      - ``slew`` 96.7 ps at TT (at most 60), 86 pins
      - the same leaves, loaded by the hung bank clock pins
-   * - constraints
-     - ``constrained:crossings/func``
-     - the false paths that separate scan_en's two clock copies leave its paths between the clocks with
-       no bound
    * - extraction
      - ``parasitics`` 516 port nets partial; ``power`` and ``ir`` stop on it
      - port registers named exactly as their ports (``wb_data[13]``), so the SPEF node ``wb_data[13]:26``

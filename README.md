@@ -17,7 +17,7 @@ west edge and out at the east, drawn up to M4.
 The design is **not signed off**. The RTL is frozen at commit `cac8b8c` (doc/plan.rst, RTL freeze),
 and its first routed pass reached GDS with no routing violation. The full sign-off on it ends in
 SIGNOFF FAIL, and every miss stands in signoff/pending with its figure: setup at SS, clock slew and
-port-register skew, a few slew misses, the unbounded scan-enable crossings, partial parasitics on the
+port-register skew, a few slew misses, partial parasitics on the
 port nets (which stop the power and IR checks), and the RTL-to-netlist proof.
 
 | Target (specification) | Limit | Measured | Run, commit |
