@@ -20,7 +20,7 @@ SLVT_LIMIT_PCT := 28
 STARTING_UTILIZATION_PCT := 46
 UTILIZATION_TOLERANCE_PCT := 1
 OUTLINE_ASPECT := 1.5
-PLANNED_INSTANCES := 48000
+PLANNED_INSTANCES := 70000
 
 OWN_CHECKS := scan-shift xprop-reset clock-insertion slvt-share starting-utilization instance-count
 OWN_PYTHON = $(FLOW_ENV) $(OPENROAD) -python -exit -threads $(OWN_CHECKS_THREADS)

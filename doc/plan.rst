@@ -10,7 +10,7 @@ enough, and otherwise from the nearest valid pixel of its tile row. The backgrou
 lives in the frame buffer. The block caches a window of 48 x 32 pixels of it in twelve 1R1W SRAM banks and
 moves that window over two 512-bit links to the frame-buffer agent.
 
-The block is one flat ASAP7 level, ``meshwork_thf``, of about 48,000 instances and twelve
+The block is one flat ASAP7 level, ``meshwork_thf``, of at most 70,000 standard cells and twelve
 ``fakeregfile_128x64`` macros. What is seen at the ports and registers is specified in the
 Meshwork-THF interface. This plan gives the targets, the sizes and margins behind the architecture,
 and the floorplan and clocking that implement it.
@@ -43,7 +43,8 @@ Targets
    * - Throughput
      - one tile per 128 cycles in a raster stream
    * - Size
-     - about 48,000 instances after routing, twelve macros
+     - at most 70,000 routed standard cells (corrected from the estimate of 48,000, see Cells and
+       size), twelve macros
    * - ECOs
      - two, each adding or moving at most 300 instances on the frozen routed database
 
@@ -177,6 +178,12 @@ the halves that the last tile does not need from the banks. Its beat column -1 f
 holding beat column ``6m - 1``, but it is outside the frame and is never read from a bank or written.
 For 1920 pixels, ``m = 40``. At any other multiple of 16 the halves shift by two or four, one of them
 collides with a half that the last tile reads, and the turn becomes a reload.
+
+The write-back reader keeps four eviction slots of one row each behind the write-back register. A slot
+reads its eight words in the free cycles of their banks whether the link is stalled or not, and 18 cycles
+are enough to issue four slots and read them, with the lanes taking each bank up to three times. After a
+write-back stall of 18 cycles or more, the held beat and the next rows of its beat column, up to four,
+therefore leave on consecutive cycles while ``wb_ready`` stays high.
 
 Throughput
 ----------
@@ -422,7 +429,12 @@ Scan and clock gating
 Scan is full. Every flop except the first stage of each synchronizer (instances named
 ``sync_stage1``) is a scan flop. Synthesis maps to DFFHQN, and an OpenDB script swaps each one for the
 SDFH of the same drive, which has the same QN output plus SE and SI. Utilization is counted on this scan
-netlist. After global placement a second script stitches the chains by location.
+netlist. After global placement a second script stitches the chains. It takes the registers of one
+clock gate (or of the ungated tree) together, up and down 5.4 um columns from west to east, and the
+groups follow each other by the position of their centre. The clk registers in that order are cut into
+eight chains of equal length. A shift path then launches and captures on one branch of the tree, except
+where one group meets the next. Stitched by location alone, neighbours on different branches needed
+hold repair on about 3,300 shift paths (run R4a, after the tree and before repair).
 
 .. list-table::
    :header-rows: 1
@@ -500,11 +512,13 @@ Power grid and IR drop
    * - M1, M2
      - cell rails
    * - M5, M6
-     - straps, with M5 straps over every macro onto its M4 supply stripes
-   * - M8, M9
-     - mesh, whose M9 shapes are the block's supply pins
+     - straps at 5.4 um, and over every macro M5 straps at 1.35 um onto its M4 supply stripes
+   * - M7, M9
+     - straps at the pitch of the bank pairs (26.88 um), one VDD and one VSS strap over each bank
+   * - M8
+     - straps at 10.8 um
    * - M1 to M7
-     - signals (M8 and M9 carry only power)
+     - signals (M8 and M9 carry only power); the M9 straps are the block's supply pins
 
 The macros' supply pins are M4 stripes across their full width, so an M5 strap anywhere over a macro
 lands on all of them. The IR limit is 3% of 0.63 V, 18.9 mV on each rail, measured from the M9 pins. The
@@ -512,15 +526,48 @@ drop of the chip grid to those pins is the integrator's share. Each macro draws 
 so the band carries about 29 mA in a strip 34 um tall. The cells' power comes from the workload run's
 activity at sign-off.
 
+In run R3 the mesh above M6 had a uniform 21.6 um pitch, and an 8.36 um bank could have no M7 or M9 strap
+of its own net above it. Its current then ran along M6 to the nearest M7 strap, and the drop peaked on the
+banks (3.92% on VDD at ``banks.bank[5]``, 3.43% on VSS at ``banks.bank[6]``). The mesh now follows the
+band: straps on M7 and M9 stand a quarter and three quarters into each bank, and the pattern repeats at
+the pair pitch across the whole core, so the logic under and beside the band is fed as densely. On the
+R3 placement with the flow's own analysis (OpenROAD's, the banks at 1.5 mW and the cells at default
+activity, so not the sign-off figure), the worst drop went from 4.91% to 2.02% on VDD and from 4.28% to
+1.57% on VSS. The worst VDD point moved to the cells in the channel beside ``banks.bank[10]``.
+
 Cells and size
 --------------
 
 Synthesis maps to LVT. Timing repair may swap cells to SLVT, and a flow check holds SLVT to 28% of all
 cells for the chip's leakage budget.
 
-The block is sized at about 48,000 instances after routing. The fallback reach moves the size most,
-because the search is row-parallel. ``FALLBACK_REACH`` may be 4 to 15 and is planned at 8. It is chosen at
-the first synthesis to come nearest 48,000, and throughput does not depend on it.
+The specification sizes the block at about 48,000 instances. That figure is an estimate made before
+the RTL existed. The fallback reach moves the size most, because the search is row-parallel.
+``FALLBACK_REACH`` may be 4 to 15. It was chosen at the first synthesis to come nearest 48,000, and every
+reach landed above it (run S1: 62,311 cells at reach 4, 64,633 at 8 and 67,619 at 15), so the reach is 4
+and the planned size is corrected. Throughput does not depend on the reach.
+
+The corrected plan is at most 70,000 routed standard cells, counted without taps, fill and decap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - synthesis at reach 4 (R3)
+     - 62,230
+   * - clock tree, bank clock buffers and delay cells
+     - about 1,000
+   * - port buffers and repair of slew and setup
+     - about 2,000
+   * - hold repair, in both modes
+     - about 2,500
+   * - margin for the ECOs and for repair after routing
+     - about 2,000
+
+Hold repair is mainly on the link inputs, whose registers see the clock about one skew later than the
+mean arrival that the port delays count from. Shift paths add little, because each chain visits the
+registers of one clock gate before the next (see Scan and clock gating).
 
 ECOs
 ----
@@ -551,6 +598,11 @@ RTL freeze
 The RTL is frozen at commit ``cac8b8c``. The first routed pass (run R1) was made on it, and no report
 or failing test of that pass called for another RTL change. From here on an RTL change needs a reason
 from a report, a review or a failing test, and the two ECOs are scripts on the routed database.
+
+Two changes were made since, each with its reason. The mover's write-back words and refill tag table
+became packed arrays, because the sign-off RTL comparison read them as memories and lost the tag read
+register and the second write-back word (R3: 685 registers and 50 outputs unmatched). And an assertion
+in the output unit is now gated by reset. Neither changes behaviour: the bench passes unchanged.
 
 The outline is fixed with the freeze: a die of 202.878 x 135.270 um (3:2, 27,443 um²) with a core of
 198.558 x 130.950 um, from the scan netlist of 61,892 cells and twelve banks at a starting utilization

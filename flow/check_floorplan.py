@@ -5,6 +5,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_trace import ClockTrace, driver  # noqa: E402
+
 database = sys.argv[1]
 settings = os.environ
 tech = Tech()
@@ -168,37 +171,11 @@ def loads(net):
     return found
 
 
-def driver(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm
-    return None
-
-
-clock_cache = {}
+trace = ClockTrace()
 
 
 def clock_of(inst):
-    net = inst.findITerm("CLK").getNet()
-    for _ in range(64):
-        if net is None:
-            return None
-        if net.getId() not in clock_cache:
-            clock_cache[net.getId()] = driver(net)
-        source = clock_cache[net.getId()]
-        if isinstance(source, odb.dbBTerm):
-            return source.getName()
-        if source is None:
-            return None
-        inst = source.getInst()
-        term = inst.findITerm("CLK") or inst.findITerm("A")
-        if term is None:
-            return None
-        net = term.getNet()
-    return None
+    return trace.port(inst)
 
 
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]

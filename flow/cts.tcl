@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
 puts "tree nets: [llength $tree_nets]"
 
 # The names go in as plain text: list quoting would double the escapes of bus indices.
+# No dummy loads: on this design they added about 1,100 cells and left the registers' arrival spread
+# as it was (mean 297 ps, 99th percentile 321 ps at SS with them; 295 and 320 ps without).
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # each bank hangs on the nearest leaf net of the ungated register tree
 set leaf_drivers {}

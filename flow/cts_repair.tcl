@@ -29,13 +29,17 @@ global_connect
 detailed_placement
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 report_worst_slack -max
 report_worst_slack -min
 
 # setup first, then hold with a margin that routing can take back
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE_CELLS bars. The link
+# and pixel inputs need 20 to 45 ps each, and one delay cell gives what takes two or three buffers.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,15 +17,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair on the routed estimate, rerouting only what moved
-repair_design
+# Repair on the routed estimate, rerouting only what moved. The slew margin leaves room for the
+# extracted parasitics, which came within 0.1 ps of the slew limit in R3.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE_CELLS bars. The link
+# and pixel inputs need 20 to 45 ps each, and one delay cell gives what takes two or three buffers.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/5_1_congestion_timing.rpt

@@ -1,9 +1,12 @@
-# Scan chains stitched by location: eight on clk, one on ring_clk, each from scan_in[i] to scan_out[i]
+# Scan chains stitched by clock gate and location: eight on clk, one on ring_clk, each from scan_in[i] to scan_out[i]
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_trace import ClockTrace, driver  # noqa: E402
 
 build = os.environ["FLOW_BUILD"]
 core_chains = int(os.environ["SCAN_CHAINS_CLK"])
@@ -15,40 +18,6 @@ db = block.getDataBase()
 buffer_master = db.findMaster(os.environ["PORT_BUFFER"])
 power = block.findNet("VDD")
 ground = block.findNet("VSS")
-
-
-def driver(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "INPUT":
-            return bterm
-    return None
-
-
-clock_drivers = {}
-
-
-def clock_source(flop):
-    # walk back through clock gates and buffers to the clock port
-    net = flop.findITerm("CLK").getNet()
-    for _ in range(64):
-        if net is None:
-            return None
-        if net.getId() not in clock_drivers:
-            clock_drivers[net.getId()] = driver(net)
-        source = clock_drivers[net.getId()]
-        if source is None:
-            return None
-        if isinstance(source, odb.dbBTerm):
-            return source.getName()
-        inst = source.getInst()
-        clock_input = inst.findITerm("CLK") or inst.findITerm("A")
-        if clock_input is None:
-            return None
-        net = clock_input.getNet()
-    return None
 
 
 def new_net(name):
@@ -117,33 +86,52 @@ def move_pin(bterm, x, taken):
     taken.append(centre)
 
 
-def order_chain(flops):
-    # up the western half of the stripe and down the eastern half, so both ends face the south edge
-    def centre(inst):
-        box = inst.getBBox()
-        return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
-
-    by_x = sorted(flops, key=lambda inst: centre(inst))
-    west = sorted(by_x[: len(by_x) // 2], key=lambda inst: centre(inst)[1])
-    east = sorted(by_x[len(by_x) // 2 :], key=lambda inst: -centre(inst)[1])
-    return west + east
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
+def serpentine(flops, column):
+    # columns from the group's west edge, up the even ones and down the odd ones
+    west = min(centre(inst)[0] for inst in flops)
+
+    def key(inst):
+        x, y = centre(inst)
+        index = int((x - west) // column)
+        return index, y if index % 2 == 0 else -y
+
+    return sorted(flops, key=key)
+
+
+def group_order(flops, column):
+    # Neighbours on one chain share their clock gate (or the ungated tree), so that a shift path
+    # launches and captures on one branch: across branches the skew and the derated uncommon clock
+    # path need hold buffers on almost every link. The groups follow each other from west to east.
+    groups = {}
+    for inst in flops:
+        gate = trace.sources(inst)[1]
+        groups.setdefault(gate.getName() if gate is not None else "", []).append(inst)
+    ordered = sorted(groups.values(), key=lambda group: sum(centre(inst)[0] for inst in group) / len(group))
+    print(f"{len(groups)} clock gate groups over {len(flops)} flops")
+    return [inst for group in ordered for inst in serpentine(group, column)]
+
+
+trace = ClockTrace()
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 domains = {}
 for flop in flops:
-    domains.setdefault(clock_source(flop), []).append(flop)
+    domains.setdefault(trace.port(flop), []).append(flop)
 unknown = set(domains) - {"clk", "ring_clk"}
 if unknown:
     sys.exit(f"scan flops on unexpected clocks: {unknown}")
 
-# clk flops in equal stripes from west to east, ring_clk flops in one chain
-core_flops = sorted(domains["clk"], key=lambda inst: inst.getBBox().xMin())
+# clk flops in group order, cut into chains of equal length; ring_clk flops in one chain
+column = int(float(os.environ["SCAN_COLUMN_UM"]) * block.getDbUnitsPerMicron())
+core_order = group_order(domains["clk"], column)
 chains = []
 for index in range(core_chains):
-    stripe = core_flops[index * len(core_flops) // core_chains : (index + 1) * len(core_flops) // core_chains]
-    chains.append(("clk", order_chain(stripe)))
-chains.append(("ring_clk", order_chain(domains["ring_clk"])))
+    chains.append(("clk", core_order[index * len(core_order) // core_chains : (index + 1) * len(core_order) // core_chains]))
+chains.append(("ring_clk", group_order(domains["ring_clk"], column)))
 
 south = []
 for bterm in block.getBTerms():

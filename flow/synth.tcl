@@ -27,9 +27,30 @@ read_slang -D SYNTHESIS --top $::env(DESIGN_NAME) --compat=vcs --ignore-assertio
 setattr -unset init
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# generic synthesis, flattened; no register merges into a memory read port, so that each keeps its RTL name
-synth -flatten -nordff -top $::env(DESIGN_NAME) -run :fine
-synth -top $::env(DESIGN_NAME) -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Generic synthesis, flattened, as Yosys's synth script runs it but with three changes, so that every
+# RTL register stays a flop of its own name: no register merges into a memory read port (-nordff), no
+# state register is recoded (no fsm), and registers without an initial value, which is all of them, are
+# never merged with an equal one (-keepdc).
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 chformal -remove
 
 # Flops take the names of their RTL registers, bit by bit. This comes before any purging clean-up,
@@ -39,7 +60,7 @@ chformal -remove
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 yosys rename -hide w:* x:* %d
-opt -purge
+opt -purge -keepdc
 
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt

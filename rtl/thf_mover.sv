@@ -467,7 +467,9 @@ module thf_mover
   end
 
   // write-back register, and the slot and half state that its handshake moves
-  data_t                         wb_words [LINK_WORDS];
+  // Packed, like tag_memory below, so that a netlist reader keeps every word a register of its own
+  // rather than folding the array into a memory.
+  data_t [LINK_WORDS-1:0]        wb_words;
   logic [1:0]                    wb_load;
   logic [1:0]                    wb_valid_next;
   logic [FRAME_ADDRESS_BITS-1:0] wb_addr_next [2];
@@ -556,7 +558,7 @@ module thf_mover
   // refill requests and their tags, answered in order
   logic [2:0]          request_half;
   logic [1:0]          issue_if_ready;
-  logic [2:0]          tag_memory [REFILL_TAGS];
+  logic [REFILL_TAGS-1:0][2:0] tag_memory;
   logic [TAG_BITS-1:0] tag_write;
   logic [TAG_BITS-1:0] tag_read;
   logic [TAG_BITS:0]   tag_count;

@@ -208,7 +208,7 @@ module thf_out
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
+    if (~reset & fill_valid) begin
       assert ((slot_full & write_slot) == '0);
     end
   end

@@ -79,7 +79,13 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# Throughput: one tile per 128 cycles after the first tile of each tile row
+# Throughput: one tile per 128 cycles, the mean tile-start interval after the stream's first tile
 [[goal]]
 figure = "bench_tile_cycles"
 max = 128
+
+# Outline fixed at RTL freeze: 202.878 x 135.270 um (3:2) from 46% starting utilization of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+min = 27443.2
+max = 27443.4
