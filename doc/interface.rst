@@ -214,16 +214,18 @@ confidence is zero or its depth is at least the stored depth. An inserted pixel 
 ``REPLACE_THRESHOLD``. Otherwise it is blended into the word: each channel becomes
 ``old + ((new - old) >>> BLEND_SHIFT)`` (an arithmetic shift of the 11-bit signed difference), the depth
 becomes the pixel's depth, and the confidence rises by one up to 15. A pixel that is not inserted
-leaves the word as it was. A hole never changes its word.
+leaves the word as it was. A hole never changes its word. Revisions 1 and 2 insert only with a margin
+of four depth codes (Revisions below).
 
 **Output.** A pixel that is not a hole leaves with its input RGB and tag 0. A hole inside the frame
 takes the word's RGB with tag 1 when the word's confidence is at least 1. Otherwise the spatial
 fallback looks along the tile's row of 16 pixels for the nearest pixel that is not a hole, on each
-side, up to ``FALLBACK_REACH`` (8) pixels away. Holes that were filled from the background do not
+side, up to ``FALLBACK_REACH`` (4) pixels away. Holes that were filled from the background do not
 count as candidates. When both sides have a candidate, the one with the larger depth is copied, and
 the left one on equal depths. When one side has a candidate, it is copied. The result has tag 2, or
 tag 3 with RGB zero when neither side has one. Pixels outside the frame leave with their input RGB and
-tag 0, whether or not they are holes.
+tag 0, whether or not they are holes. In revision 2 the confidence that temporal fill needs is
+``FILL_CONFIDENCE`` instead of 1 (Revisions below).
 
 **Malformed input.** The block counts beats itself and starts a new tile every 128 beats. A beat 127
 without ``s_axis_tlast``, or ``s_axis_tlast`` on another beat, sets the ``TLAST`` error bit and changes
@@ -358,6 +360,11 @@ An address that holds no register reads as zero and ignores writes.
      - RW
      - 1080
      - low byte, high byte bits 2:0, in lines, 1 to 2032
+   * - 0x08
+     - ``FILL_CONFIDENCE``
+     - RW
+     - 1
+     - revision 2 only, bits 2:0, the least word confidence for temporal fill
    * - 0x10, 0x11
      - ``TILE_COUNT``
      - R
@@ -384,9 +391,9 @@ An address that holds no register reads as zero and ignores writes.
      - 0
      - bit 0 ``TLAST``, bit 1 ``VECTOR``, bit 2 ``TILE`` (sticky errors), bit 3 flush busy, bit 4 idle
 
-Registers 0x02 to 0x07 are shadow registers in the ``ring_clk`` domain. Reading one returns the shadow
-value. Values outside the stated ranges are reserved and leave the block's output unspecified, though
-it keeps accepting and sending tiles.
+Registers 0x02 to 0x07, and 0x08 in revision 2, are shadow registers in the ``ring_clk`` domain.
+Reading one returns the shadow value. Values outside the stated ranges are reserved and leave the
+block's output unspecified, though it keeps accepting and sending tiles.
 
 **Commit.** Writing ``CONTROL`` with ``COMMIT`` or ``FLUSH`` set starts a commit, unless one is pending.
 The commit-pending bit then stays set until the ``clk`` side has copied every shadow register into its
@@ -494,3 +501,50 @@ Requests that meet
      - the tile completes, then the window is written back
    * - ``rst_n`` with refill requests outstanding
      - the agent drops them with the block; no stale answer arrives after reset
+
+Revisions
+---------
+
+Two late changes (ECO 1 and ECO 2) give the block three revisions. The sections above describe
+revision 0, the base, and a revision keeps every rule of the one before that it does not replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Contains
+     - Changed rule
+   * - 0
+     - the base
+     -
+   * - 1
+     - ECO 1
+     - insertion needs a depth margin of four codes
+   * - 2
+     - ECO 1 and ECO 2
+     - temporal fill needs a word confidence of at least ``FILL_CONFIDENCE``
+
+**Insertion margin (revisions 1 and 2).** A pixel that is inside the frame and not a hole is inserted
+into its word when the stored confidence is zero or its depth is at least the stored depth plus 4. The
+stored depth and confidence are those that every earlier pixel of the stream left, as in revision 0,
+and the sum is taken without wrap at the top of the 16-bit range. Over a stored depth of 1000 with
+confidence 3, for example, a pixel of depth 1003 is not inserted and one of depth 1004 is. A pixel of
+depth 65535 is inserted over a stored depth of 65531 but not over 65532, so a word with a stored depth
+above 65531 can only be replaced through confidence zero. What an inserted pixel does to the word
+(replace beyond ``REPLACE_THRESHOLD``, blend otherwise) is unchanged.
+
+**Fill confidence (revision 2).** A hole inside the frame takes the word's RGB with tag 1 when the
+word's confidence is at least ``FILL_CONFIDENCE``, and otherwise goes to the spatial fallback as in
+revision 0. The reset value 1 gives the rule of revisions 0 and 1, and 7 leaves temporal fill to
+words of confidence 7 to 15. The register is a shadow register like 0x02 to 0x07. A read returns the
+shadow value, a write while a commit is pending is ignored, and a commit copies it into the staging
+register with the other fields, so a new value takes effect at the next tile start and every pixel of
+a tile uses one value.
+
+With ``FILL_CONFIDENCE`` 0, every hole inside the frame is filled from the background with tag 1 and
+counts in ``TEMPORAL_COUNT``, also when its word has confidence zero. A word outside the frame holds
+nothing, so a hole whose word lies outside the frame takes RGB zero with tag 1. Holes outside the
+frame still leave with their input RGB and tag 0.
+
+``IDENTITY`` reads 0x7F in every revision. Address 0x08 reads zero in revisions 0 and 1, and 1 after
+a ring reset in revision 2.

@@ -23,6 +23,13 @@ STATUS_IDLE = 0x10
 
 WORD_FIELD_MASK = (1 << 50) - 1
 
+# revisions: 0 the base, 1 with ECO 1 (insertion margin), 2 with ECO 1 and ECO 2 (fill confidence)
+REVISIONS = (0, 1, 2)
+INSERT_MARGIN = 4
+
+# RGB of a hole that FILL_CONFIDENCE 0 fills from a word outside the frame
+OUTSIDE_FILL_RGB = 0
+
 
 @dataclass(frozen=True)
 class Config:
@@ -33,6 +40,7 @@ class Config:
     frame_width: int = 120  # tiles
     frame_height: int = 1080  # lines
     fallback_reach: int = 8
+    fill_confidence: int = 1  # revision 2
 
     @property
     def width_pixels(self) -> int:
@@ -40,6 +48,68 @@ class Config:
 
 
 RESET_CONFIG = Config()
+
+
+@dataclass(frozen=True)
+class Register:
+    name: str
+    access: str
+    reset: int
+    mask: int
+
+
+BASE_REGISTERS = {
+    0x00: Register("CONTROL", "W, R", 0x00, 0x07),
+    0x01: Register("IDENTITY", "R", 0x7F, 0xFF),
+    0x02: Register("BLEND_SHIFT", "RW", 0x02, 0x07),
+    0x03: Register("REPLACE_THRESHOLD_LOW", "RW", 0x00, 0xFF),
+    0x04: Register("REPLACE_THRESHOLD_HIGH", "RW", 0x01, 0xFF),
+    0x05: Register("FRAME_WIDTH", "RW", 120, 0x7F),
+    0x06: Register("FRAME_HEIGHT_LOW", "RW", 1080 & 0xFF, 0xFF),
+    0x07: Register("FRAME_HEIGHT_HIGH", "RW", 1080 >> 8, 0x07),
+    0x10: Register("TILE_COUNT_LOW", "R", 0, 0xFF),
+    0x11: Register("TILE_COUNT_HIGH", "R", 0, 0xFF),
+    0x12: Register("TEMPORAL_COUNT_LOW", "R", 0, 0xFF),
+    0x13: Register("TEMPORAL_COUNT_HIGH", "R", 0, 0xFF),
+    0x14: Register("SPATIAL_COUNT_LOW", "R", 0, 0xFF),
+    0x15: Register("SPATIAL_COUNT_HIGH", "R", 0, 0xFF),
+    0x16: Register("UNFILLED_COUNT_LOW", "R", 0, 0xFF),
+    0x17: Register("UNFILLED_COUNT_HIGH", "R", 0, 0xFF),
+    0x18: Register("STATUS", "R", 0, 0x1F),
+}
+
+FILL_CONFIDENCE = 0x08
+
+
+def register_map(revision: int = 0) -> dict[int, Register]:
+    """Ring registers by address; every other address reads zero and ignores writes."""
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision}")
+    registers = dict(BASE_REGISTERS)
+    if revision >= 2:
+        registers[FILL_CONFIDENCE] = Register("FILL_CONFIDENCE", "RW", RESET_CONFIG.fill_confidence, 0x07)
+    return dict(sorted(registers.items()))
+
+
+def shadow_registers(revision: int = 0) -> list[int]:
+    """Addresses that a commit copies, read back from the ring side."""
+    return [address for address in register_map(revision) if 0x02 <= address <= 0x08]
+
+
+def shadow_values(config: Config, revision: int = 0) -> dict[int, int]:
+    """Shadow register bytes that select a configuration."""
+    values = {
+        0x02: config.blend_shift,
+        0x03: config.replace_threshold & 0xFF,
+        0x04: config.replace_threshold >> 8,
+        0x05: config.frame_width,
+        0x06: config.frame_height & 0xFF,
+        0x07: config.frame_height >> 8,
+        FILL_CONFIDENCE: config.fill_confidence,
+    }
+    registers = register_map(revision)
+    return {address: value & registers[address].mask for address, value in values.items()
+            if address in shadow_registers(revision)}
 
 
 @dataclass(frozen=True)
@@ -179,10 +249,18 @@ def blend_rgb(old: int, new: int, shift: int) -> int:
     return result
 
 
-def update_word(stored: int, pixel: Pixel, config: Config) -> int | None:
+def inserted(word: Word, pixel: Pixel, revision: int = 0) -> bool:
+    if word.confidence == 0:
+        return True
+    # from revision 1 the stored depth plus the margin is compared without wrap at the top of the range
+    margin = INSERT_MARGIN if revision >= 1 else 0
+    return pixel.depth >= word.depth + margin
+
+
+def update_word(stored: int, pixel: Pixel, config: Config, revision: int = 0) -> int | None:
     """New word for a non-hole pixel inside the frame, or None when the pixel is not inserted."""
     word = unpack_word(stored)
-    if word.confidence != 0 and pixel.depth < word.depth:
+    if not inserted(word, pixel, revision):
         return None
     if word.confidence == 0 or pixel.depth - word.depth > config.replace_threshold:
         return pack_word(pixel.rgb(), pixel.depth, 1)
@@ -222,8 +300,11 @@ class Counters:
 class Model:
     """Sequential model: one pixel at a time in stream order, pixel 0 of a beat before pixel 1."""
 
-    def __init__(self, frame_buffer: FrameBuffer | None = None):
+    def __init__(self, frame_buffer: FrameBuffer | None = None, revision: int = 0):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision}")
         self.frame_buffer = frame_buffer or FrameBuffer()
+        self.revision = revision
         self.status = 0
         self.counters = Counters()
         self.touched: list[set[tuple[int, int, int]]] = []
@@ -277,14 +358,18 @@ class Model:
         stored = self.frame_buffer.read(header.view, word_y, word_x) if word_inside else 0
 
         if not pixel.hole:
-            updated = update_word(stored, pixel, config)
+            updated = update_word(stored, pixel, config, self.revision)
             if updated is not None and word_inside:
                 self.frame_buffer.write(header.view, word_y, word_x, updated)
                 touched.add((header.view, word_y, word_x))
             return TAG_INPUT, pixel.rgb()
 
         word = unpack_word(stored)
-        if word_inside and word.confidence >= 1:
+        if self.revision >= 2:
+            if word.confidence >= config.fill_confidence:
+                self.counters.temporal += 1
+                return TAG_TEMPORAL, word.rgb if word_inside else OUTSIDE_FILL_RGB
+        elif word_inside and word.confidence >= 1:
             self.counters.temporal += 1
             return TAG_TEMPORAL, word.rgb
         tag, rgb = spatial_fill(row, column, config.fallback_reach)
@@ -296,12 +381,12 @@ class Model:
 
 
 def run(tiles: Iterable[Tile], configs: Config | Sequence[Config],
-        frame_buffer: FrameBuffer) -> tuple[list[int], FrameBuffer, Model]:
+        frame_buffer: FrameBuffer, revision: int = 0) -> tuple[list[int], FrameBuffer, Model]:
     """Output beats of a tile stream and the frame buffer after it, the window written back."""
     tiles = list(tiles)
     if isinstance(configs, Config):
         configs = [configs] * len(tiles)
-    model = Model(frame_buffer.copy())
+    model = Model(frame_buffer.copy(), revision)
     outputs: list[int] = []
     for tile, config in zip(tiles, configs, strict=True):
         outputs.extend(model.process_tile(tile, config))

@@ -32,6 +32,14 @@ so it moved with the mover's edits.
      - 30
      - 18
      - 2 (96 and 107), argued below
+   * - bench with the stalls in mid-column, RTL of cac8b8c
+     - 30
+     - 19
+     - 1 (96)
+   * - same bench, RTL of 0260acb
+     - 30
+     - 19
+     - 1 (96)
 
 The first survivors led to new cases: tile rows above 63 (a tile-row bit stuck), a frame whose height
 is a multiple of 16 (a last-row bit stuck), a write-back stall swept over every phase of an eviction,
@@ -66,3 +74,44 @@ Two survivors stay, and by the reasoning below they change no behaviour that the
   than ``ring_clk`` the clk side has cleared it by then: a sweep of the reset's fall over 31 offsets
   after the snapshot write showed no difference at 0.943 ns and at 10 ns, and differences only with
   ``clk`` slower than ``ring_clk`` (20 and 30 ns), which no mode allows.
+
+Stalls in mid-column
+--------------------
+
+107 turned out to be observable after all. The mutant keeps the fourth-oldest slot from reading bank 5,
+so the slot can still miss that word when it reaches the head. Behind a long write-back stall that
+costs a cycle whenever the lanes take bank 5 in the first cycle after the stall. The Meshwork-THF plan
+(Links) now states what the four slots give: after a write-back stall of 18 cycles or more, the held
+beat and up to four more rows of its beat column leave on consecutive cycles while ``wb_ready`` stays
+high. The agent checks this after every such stall in every run.
+
+The random stalls of ``backpressure`` met the right cycle in 3 of 5 seeds, and not in the seed that the
+sign-off uses. The run now ends with 14 more tiles, one tile row of view 6 plus two tiles of the next.
+Their motion vectors give the lanes the same bank pattern in every tile, and each beat column that they
+write back is stalled after its second beat. A stall lasts at least 20 cycles and ends at a different
+input beat modulo 8 each time, so the end of the stall meets every beat of a tile row. The run fails if
+fewer than 16 of these stalls are followed by four beats of their column. On the RTL 33 of the 34
+stalls are, and the bench passes (9 of 9, and seeds 1 to 12 of every run). On a source copy of the
+mutant (bank 5, slot ``slot_head + 3``) the run fails four times in the new tiles and twice before:
+
+.. code-block:: text
+
+   BENCH FAIL agent: write-back beat 4 after a stall of 22 cycles came late: view 6 row 6 beat column 5 (15710.852 ns)
+   BENCH FAIL agent: write-back beat 4 after a stall of 19 cycles came late: view 6 row 6 beat column 7 (15833.442 ns)
+
+The mutants check on the same draw then gives 30 of 30 and 19 of 20, with 107 caught by
+``backpressure`` (four failures, three of them in the new tiles). On the RTL of 0260acb, where the mover
+keeps its write-back words and tags in packed arrays, the draw moves, the same mutant comes as number
+108 and is caught by ``backpressure``, and the bars are again 30 of 30 and 19 of 20.
+
+96 stays, because no input that the interface allows reaches it. The mutant differs from the RTL only
+when a held snapshot meets an acknowledge that is still high in the first ring cycle after the core
+reset has left the ring side. The clk side drops the acknowledge at the third ``clk`` edge after
+``rst_n`` falls, and the ring side sees it low two ring edges later. The ring side leaves the reset at
+the third ring edge after ``rst_n`` rises. So the acknowledge is already low whenever the pin stays low
+over three ``clk`` edges, at any ratio of the two clocks. The port counts in the interface (Resets)
+need that too. Scratch runs outside the bench confirmed this: 40 reset falls swept over a snapshot
+handshake differed nowhere at 0.943 ns with 40 ns resets, nor at a 30 ns ``clk`` with 130 ns resets.
+A 30 ns ``clk`` with 40 ns resets (two ``clk`` edges) gave 28 differences of 40. That same stimulus
+makes the RTL fail the bench's port checks 132 times and trips the mover's answer assertion, so it
+is outside the interface and makes no test. 19 of 20 is what the bench can reach on this draw.

@@ -296,6 +296,7 @@ module meshwork_thf_tb;
       end
       source_index++;
     end
+    agent.input_beats = source_index;
     offer = input_taken || !s_axis_tvalid;
     if (source_restart >= 0) begin
       source_index = source_restart;
@@ -742,8 +743,10 @@ module meshwork_thf_tb;
   endtask
 
   // Backpressure on every port, with long write-back stalls while refills arrive, then write-back
-  // stalls swept over the beats of every eviction, ending with reloads while refills are still held.
+  // stalls swept over the beats of every eviction, ending with reloads while refills are still held,
+  // and last a tile row with a write-back stall in the middle of each beat column.
   task automatic run_backpressure();
+    int bursts;
     configure(0);
     agent_busy();
     source_valid_percent = 85;
@@ -762,13 +765,24 @@ module meshwork_thf_tb;
     source_valid_percent = 100;
     sink_ready_percent = 100;
     sink_stall_percent = 0;
+    send(marker(1));
+    wait_outputs(128 * marker(1));
+    $display("swept write-back stalls: %0d, held beat last of its beat column: %0d", agent.swept_stalls,
+             agent.stalls_at_column_turn);
+    if (agent.stalls_at_column_turn == 0) fail("no swept stall held the last beat of a beat column");
+
+    // a raster tile row with one stall in the middle of each beat column, while the lanes run
+    agent.stall_sweep = 1'b0;
+    agent.middle_stalls = 1'b1;
+    bursts = agent.bursts_checked;
     send(tile_total);
     wait_outputs(beat_total);
     commit(1'b1);
     finish_stream(STATUS_IDLE);
-    $display("swept write-back stalls: %0d, held beat last of its beat column: %0d", agent.swept_stalls,
-             agent.stalls_at_column_turn);
-    if (agent.stalls_at_column_turn == 0) fail("no swept stall held the last beat of a beat column");
+    $display("stalls in the middle of a beat column: %0d, followed by four beats of the column: %0d",
+             agent.middle_stall_count, agent.bursts_checked - bursts);
+    if (agent.bursts_checked - bursts < 16) fail("fewer than 16 stalls were followed by four beats of their beat column");
+    $display("write-back beats checked after long stalls: %0d runs of four", agent.bursts_checked);
   endtask
 
   // Malformed tiles, then a flush in the middle of a tile.

@@ -21,6 +21,7 @@ module thf_tb_agent (
   localparam int MAX_PATCHES = 4096;
   localparam int MAX_FRAME_ENTRIES = 16384;
   localparam int MAX_GROUPS = 64;
+  localparam int BURST_STALL = 18;
 
   // settings, written by the testbench
   bit checks = 1'b0;
@@ -31,6 +32,8 @@ module thf_tb_agent (
   int writeback_ready_percent = 100;
   bit writeback_stalls = 1'b0;
   bit stall_sweep = 1'b0;
+  bit middle_stalls = 1'b0;
+  int input_beats = 0;
   int stall_length = 24;
   int frame_width_tiles = 120;
   int frame_height_lines = 1080;
@@ -44,6 +47,8 @@ module thf_tb_agent (
   int resets_with_outstanding = 0;
   int swept_stalls = 0;
   int stalls_at_column_turn = 0;
+  int middle_stall_count = 0;
+  int bursts_checked = 0;
   bit watch_hit = 1'b0;
   logic [21:0] watch_address = '0;
 
@@ -78,6 +83,18 @@ module thf_tb_agent (
   int column_length = 0;
   logic [21:0] column_address = '1;
   int sweep_offset = -1;
+  int middle_beats = 0;
+  logic [21:0] middle_address = '1;
+  bit middle_wait = 1'b0;
+  int middle_since = 0;
+
+  // beats that follow a long write-back stall
+  int held_cycles = 0;
+  int burst_left = 0;
+  int burst_beat = 0;
+  int burst_stall = 0;
+  bit burst_gap = 1'b0;
+  logic [21:0] burst_address;
 
   // link stability
   bit request_waiting = 1'b0;
@@ -277,6 +294,42 @@ module thf_tb_agent (
     writeback_address_waiting = wb_addr;
     writeback_data_waiting = wb_data;
 
+    // The four eviction slots read their rows while the link is stalled, so after a stall of at least
+    // BURST_STALL cycles the four beats behind the held one leave on consecutive cycles. The check
+    // follows the held beat's beat column row by row and ends at a beat of another column or at wb_ready
+    // low.
+    if (!checks || !reset_acted || !rst_n || high_edges <= 3) begin
+      burst_left = 0;
+    end else if (burst_left > 0) begin
+      if (!wb_ready) begin
+        burst_left = 0;
+      end else if (writeback_taken) begin
+        if (wb_addr[21:19] != burst_address[21:19] || wb_addr[7:0] != burst_address[7:0] ||
+            wb_addr[18:8] != burst_address[18:8] + 11'd1) begin
+          burst_left = 0;
+        end else if (burst_gap) begin
+          fail($sformatf("write-back beat %0d after a stall of %0d cycles came late: %s", burst_beat + 1,
+                         burst_stall, address_text(wb_addr)));
+          burst_left = 0;
+        end else begin
+          burst_address = wb_addr;
+          burst_beat++;
+          burst_left--;
+          if (burst_left == 0) bursts_checked++;
+        end
+      end else begin
+        burst_gap = 1'b1;
+      end
+    end
+    if (checks && reset_acted && rst_n && high_edges > 3 && writeback_taken && held_cycles >= BURST_STALL) begin
+      burst_left = 4;
+      burst_beat = 0;
+      burst_stall = held_cycles;
+      burst_gap = 1'b0;
+      burst_address = wb_addr;
+    end
+    held_cycles = (wb_valid && !wb_ready && rst_n) ? held_cycles + 1 : 0;
+
     // write-backs
     if (writeback_taken && reset_acted) begin
       writebacks++;
@@ -371,6 +424,27 @@ module thf_tb_agent (
         end
       end
 
+      // One stall in each run of beats of one beat column, after its second beat, so that the four
+      // beats behind the held one are still in the column. It lasts at least 20 cycles and ends when the
+      // input beat count modulo 8 equals the stall's number modulo 8, so that over eight stalls the
+      // first beats after a stall meet every beat of a tile row in the lanes.
+      if (writeback_taken && middle_stalls) begin
+        if (wb_addr[21:19] != middle_address[21:19] || wb_addr[7:0] != middle_address[7:0]) middle_beats = 0;
+        middle_address = wb_addr;
+        middle_beats++;
+        if (middle_beats == 2) begin
+          middle_wait = 1'b1;
+          middle_since = 0;
+        end
+      end
+      if (middle_wait) begin
+        middle_since++;
+        if ((middle_since >= 20 && input_beats % 8 == middle_stall_count % 8) || middle_since >= 40) begin
+          middle_wait = 1'b0;
+          middle_stall_count++;
+        end
+      end
+
       // a stall of 20 to 32 cycles after every 16 to 64 accepted beats
       if (writeback_taken && writeback_stalls) begin
         beats_to_stall--;
@@ -385,6 +459,8 @@ module thf_tb_agent (
         stall_left--;
         wb_ready <= 1'b0;
         if (stall_left == 0 && stall_saw_refill) stalls_with_refill++;
+      end else if (middle_wait) begin
+        wb_ready <= 1'b0;
       end else begin
         wb_ready <= roll() < writeback_ready_percent;
       end

@@ -83,13 +83,14 @@ class Run:
     every address, with any confidence and depth, and garbage in bits 63:50.
     """
 
-    def __init__(self, name: str, seed: int, aged_views: int = 0xFF):
+    def __init__(self, name: str, seed: int, aged_views: int = 0xFF, revision: int = 0):
         self.name = name
         self.seed = seed
         self.aged_views = aged_views
+        self.revision = revision
         self.rng = random.Random(seed)
         self.patches: dict[tuple[int, int, int], int] = {}
-        self.model = m.Model(m.FrameBuffer(self.initial))
+        self.model = m.Model(m.FrameBuffer(self.initial), revision)
         self.tiles: list[m.Tile] = []
         self.configs: list[m.Config] = []
         self.alternates: dict[int, m.Config] = {}
@@ -229,7 +230,7 @@ class Run:
         other = final
         groups: dict[tuple[int, int, int], int] = {}
         if self.alternates:
-            replay = m.Model(m.FrameBuffer(self.initial))
+            replay = m.Model(m.FrameBuffer(self.initial), self.revision)
             outputs = []
             for index, (tile, tile_config) in enumerate(zip(self.tiles, self.configs)):
                 outputs.extend(replay.process_tile(tile, self.alternates.get(index, tile_config)))
@@ -252,13 +253,7 @@ class Run:
             entries.append((group, storage_index(*key), value_a, value_b))
         return entries
 
-    def write(self) -> None:
-        entries = self.frame_entries()
-        if len(entries) > MAX_FRAME_ENTRIES or len(self.patches) > MAX_PATCHES:
-            raise RuntimeError(f"{self.name}: too many frame entries or patches")
-        if len(self.config_table) > (MARKER_SLOT - CONFIG_SLOT) // 4 or len(self.markers) > INFO_WORDS - MARKER_SLOT:
-            raise RuntimeError(f"{self.name}: too many configurations or markers")
-
+    def info_words(self, entries: list) -> list[int]:
         info = [0] * INFO_WORDS
         info[0] = self.seed
         info[1] = len(self.tiles)
@@ -267,11 +262,24 @@ class Run:
         info[4] = len(self.alternates)
         info[5] = REACH
         info[6] = self.aged_views
+        # from revision 2 the first word of a configuration also holds FILL_CONFIDENCE, in bits 10:8
+        info[7] = self.revision
         for slot, item in enumerate(self.config_table):
             base = CONFIG_SLOT + 4 * slot
             info[base:base + 4] = [item.blend_shift, item.replace_threshold, item.frame_width, item.frame_height]
+            if self.revision >= 2:
+                info[base] |= item.fill_confidence << 8
         for slot, value in enumerate(self.markers):
             info[MARKER_SLOT + slot] = value & 0xFFFFFFFF
+        return info
+
+    def write(self) -> None:
+        entries = self.frame_entries()
+        if len(entries) > MAX_FRAME_ENTRIES or len(self.patches) > MAX_PATCHES:
+            raise RuntimeError(f"{self.name}: too many frame entries or patches")
+        if len(self.config_table) > (MARKER_SLOT - CONFIG_SLOT) // 4 or len(self.markers) > INFO_WORDS - MARKER_SLOT:
+            raise RuntimeError(f"{self.name}: too many configurations or markers")
+        info = self.info_words(entries)
 
         stream = []
         for tile in self.tiles:
@@ -505,7 +513,14 @@ def backpressure() -> Run:
     # for the write-back of columns that the finished tile used, and each reload tile reads the halves.
     for tile_x, tile_y in ((0, 0), (1, 0), (0, 1), (1, 1), (2, 1), (2, 0), (3, 0), (3, 1), (4, 1)):
         run.add_tile(2, tile_x, tile_y, run.random_mv(), frame)
-    run.markers = [swept]
+    # A stall in the middle of every beat column that a raster tile row writes back. The word of pixel x
+    # lies in bank (x + mv_x + 8) mod 12, so mv_x = 7 - 4 tile_x (mod 12) gives the lanes the same bank
+    # pattern in every tile.
+    middle = len(run.tiles)
+    for tile_x, tile_y in [(x, 0) for x in range(frame.frame_width)] + [(0, 1), (1, 1)]:
+        mv = ((7, 3, -1)[tile_x % 3], run.rng.randint(-8, 8))
+        run.add_tile(6, tile_x, tile_y, mv, frame)
+    run.markers = [swept, middle]
     return run
 
 

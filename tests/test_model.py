@@ -229,5 +229,149 @@ class MalformedInput(unittest.TestCase):
         self.assertEqual(slot(outputs, 0, 64, 0), (m.TAG_INPUT, 0))
 
 
+def update(stored, depth, revision, config=m.RESET_CONFIG):
+    return m.update_word(stored, m.unpack_pixel(m.pack_pixel(1, 2, 3, depth, False)), config, revision)
+
+
+class InsertMargin(unittest.TestCase):
+
+    def test_three_and_four_above(self):
+        stored = m.pack_word(m.pack_rgb(100, 500, 1000), 1000, 1)
+        self.assertIsNone(update(stored, 1003, 1))
+        self.assertEqual(update(stored, 1004, 1), m.pack_word(m.pack_rgb(75, 375, 750), 1004, 2))
+        # the base inserts at any depth from the stored one on
+        self.assertEqual(update(stored, 1000, 0), m.pack_word(m.pack_rgb(75, 375, 750), 1000, 2))
+        self.assertIsNone(update(stored, 1000, 1))
+        self.assertEqual(update(stored, 1003, 2), update(stored, 1003, 1))
+        self.assertEqual(update(stored, 1004, 2), update(stored, 1004, 1))
+
+    def test_stored_confidence_zero_and_one(self):
+        for depth in (0, 999, 1003, 1004):
+            empty = m.pack_word(m.pack_rgb(9, 9, 9), 1000, 0)
+            self.assertEqual(update(empty, depth, 1), m.pack_word(m.pack_rgb(1, 2, 3), depth, 1))
+        one = m.pack_word(m.pack_rgb(9, 9, 9), 1000, 1)
+        self.assertIsNone(update(one, 999, 1))
+        self.assertEqual(m.unpack_word(update(one, 1004, 1)).confidence, 2)
+        full = m.pack_word(m.pack_rgb(9, 9, 9), 1000, 15)
+        self.assertIsNone(update(full, 1003, 1))
+        self.assertEqual(m.unpack_word(update(full, 1004, 1)).confidence, 15)
+
+    def test_top_and_bottom_of_the_range(self):
+        def word(depth, confidence=1):
+            return m.pack_word(m.pack_rgb(9, 9, 9), depth, confidence)
+
+        self.assertEqual(m.unpack_word(update(word(65531), 65535, 1)).depth, 65535)
+        for stored in (65532, 65533, 65534, 65535):
+            for depth in (0, 1, 2, 3, 65535):
+                self.assertIsNone(update(word(stored), depth, 1), (stored, depth))
+        # only confidence zero replaces a word above 65531
+        self.assertEqual(update(word(65535, 0), 0, 1), m.pack_word(m.pack_rgb(1, 2, 3), 0, 1))
+        # depth - 4 below zero is no insertion
+        for depth in range(4):
+            self.assertIsNone(update(word(0), depth, 1))
+        self.assertEqual(m.unpack_word(update(word(0), 4, 1)).depth, 4)
+
+    def test_replace_rule_unchanged(self):
+        stored = m.pack_word(m.pack_rgb(100, 100, 100), 1000, 3)
+        at_four = m.Config(blend_shift=1, replace_threshold=4)
+        self.assertEqual(m.unpack_word(update(stored, 1004, 1, at_four)).confidence, 4)
+        self.assertEqual(update(stored, 1005, 1, at_four), m.pack_word(m.pack_rgb(1, 2, 3), 1005, 1))
+        at_three = m.Config(replace_threshold=3)
+        self.assertEqual(update(stored, 1004, 1, at_three), m.pack_word(m.pack_rgb(1, 2, 3), 1004, 1))
+        self.assertIsNone(update(stored, 1003, 1, at_three))
+
+    def test_forwarded_word_at_a_tile_boundary(self):
+        # the words of TileBoundary: beat 127 inserts depth 900 over confidence 0, beat 0 follows
+        def background(view, y, x):
+            if y == 87 and x in (176, 177):
+                return m.pack_word(m.pack_rgb(1, 1, 1), 50, 0)
+            return confident_background(view, y, x)
+
+        far = m.pack_pixel(900, 10, 20, 900, False)
+        first = make_tile(0, 10, 5, 2, -8, {(14, 15): far, (15, 15): far})
+        for depth, revision, expected in ((903, 1, None), (904, 1, 2), (903, 0, 2)):
+            near = m.pack_pixel(700, 30, 40, depth, False)
+            second = make_tile(0, 11, 5, 0, 7, {(0, 0): near})
+            outputs, frame, _ = m.run([first, second], m.RESET_CONFIG, m.FrameBuffer(background), revision)
+            word = m.unpack_word(frame.read(0, 87, 176))
+            if expected is None:
+                self.assertEqual(word, m.Word(m.pack_rgb(900, 10, 20), 900, 1))
+            else:
+                self.assertEqual((word.depth, word.confidence), (depth, expected))
+            self.assertEqual(slot(outputs, 1, 0, 1), (m.TAG_TEMPORAL, m.pack_rgb(900, 10, 20)))
+
+
+class FillConfidence(unittest.TestCase):
+
+    def test_register(self):
+        for revision in (0, 1):
+            self.assertNotIn(m.FILL_CONFIDENCE, m.register_map(revision))
+            self.assertEqual(m.shadow_registers(revision), list(range(0x02, 0x08)))
+        register = m.register_map(2)[0x08]
+        self.assertEqual((register.name, register.access, register.reset, register.mask),
+                         ("FILL_CONFIDENCE", "RW", 1, 0x07))
+        self.assertEqual(m.shadow_registers(2), list(range(0x02, 0x09)))
+        self.assertEqual(m.shadow_values(m.Config(fill_confidence=7), 2)[0x08], 7)
+        self.assertNotIn(0x08, m.shadow_values(m.Config(fill_confidence=7), 1))
+        self.assertEqual(m.RESET_CONFIG.fill_confidence, 1)
+
+    def fill(self, fill_confidence, revision=2):
+        # tile (1, 0) with mv (0, -8): rows 0 to 7 read words above the frame, row 8 on reads words
+        # of confidence x mod 16 at x = 16 + column, row 9 is a row of holes
+        def background(view, y, x):
+            return m.pack_word(m.pack_rgb(x & 0x3FF, y, 5), 1000, x % 16)
+
+        pixels = {(0, 9): m.pack_pixel(7, 7, 7, 100, False)}
+        tile = make_tile(0, 1, 0, 0, -8, pixels)
+        config = m.Config(frame_width=6, frame_height=12, fill_confidence=fill_confidence)
+        outputs, _, model = m.run([tile], config, m.FrameBuffer(background), revision)
+        return outputs, model
+
+    def test_values_zero_one_and_seven(self):
+        # row 9: beat 72 holds columns 0 and 1, beat 75 columns 6 and 7, of confidences 1, 6 and 7
+        spatial = (m.TAG_SPATIAL, m.pack_rgb(7, 7, 7))
+        for fill_confidence, column_one, column_six, column_seven in (
+                (0, m.TAG_TEMPORAL, m.TAG_TEMPORAL, m.TAG_TEMPORAL),
+                (1, m.TAG_TEMPORAL, m.TAG_TEMPORAL, m.TAG_TEMPORAL),
+                (7, m.TAG_SPATIAL, m.TAG_SPATIAL, m.TAG_TEMPORAL)):
+            outputs, _ = self.fill(fill_confidence)
+            for beat, lane, column, tag in ((72, 1, 1, column_one), (75, 0, 6, column_six), (75, 1, 7, column_seven)):
+                expected = (tag, m.pack_rgb(16 + column, 1, 5)) if tag == m.TAG_TEMPORAL else spatial
+                self.assertEqual(slot(outputs, 0, beat, lane), expected, (fill_confidence, column))
+
+            # confidence zero: column 0 of row 10 reads the word at x = 16
+            if fill_confidence == 0:
+                self.assertEqual(slot(outputs, 0, 80, 0), (m.TAG_TEMPORAL, m.pack_rgb(16, 2, 5)))
+            else:
+                self.assertEqual(slot(outputs, 0, 80, 0)[0], m.TAG_UNFILLED)
+
+    def test_words_outside_the_frame_and_padding_rows(self):
+        outputs, model = self.fill(0)
+        self.assertEqual(slot(outputs, 0, 0, 0), (m.TAG_TEMPORAL, m.OUTSIDE_FILL_RGB))
+        # rows 12 to 15 lie below the frame, and their holes leave as they came
+        self.assertEqual(slot(outputs, 0, 96, 0), (m.TAG_INPUT, 0))
+        self.assertEqual(model.counters.temporal, 12 * 16 - 1)
+        outputs, model = self.fill(1)
+        self.assertEqual(slot(outputs, 0, 0, 0)[0], m.TAG_UNFILLED)
+        # rows 0 to 7, and column 0 of the rows of holes 8, 10 and 11
+        self.assertEqual(model.counters.unfilled, 8 * 16 + 3)
+
+    def test_field_is_ignored_before_revision_two(self):
+        for revision in (0, 1):
+            self.assertEqual(self.fill(7, revision)[0], self.fill(1, revision)[0])
+        self.assertEqual(self.fill(1, 2)[0], self.fill(1, 1)[0])
+
+    def test_one_value_per_tile(self):
+        def background(view, y, x):
+            return m.pack_word(m.pack_rgb(1, 2, 3), 1000, 4)
+
+        tiles = [make_tile(0, tile_x, 0, 0, 0) for tile_x in range(3)]
+        configs = [m.Config(fill_confidence=value) for value in (4, 5, 0)]
+        outputs, _, model = m.run(tiles, configs, m.FrameBuffer(background), 2)
+        self.assertEqual([slot(outputs, index, 64, 0)[0] for index in range(3)],
+                         [m.TAG_TEMPORAL, m.TAG_UNFILLED, m.TAG_TEMPORAL])
+        self.assertEqual(model.counters.temporal, 2 * 256)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,0 +1,94 @@
+{
+  "top": "meshwork_thf",
+  "files": [
+    "build/eco2/src/rtl/thf_pkg.sv",
+    "build/eco2/src/rtl/thf_sync.sv",
+    "build/eco2/src/rtl/thf_reset_sync.sv",
+    "build/eco2/src/rtl/thf_clock_gate.sv",
+    "build/eco2/src/rtl/thf_bank_ram.sv",
+    "build/eco2/src/rtl/thf_banks.sv",
+    "build/eco2/src/rtl/thf_lane.sv",
+    "build/eco2/src/rtl/thf_in.sv",
+    "build/eco2/src/rtl/thf_mover.sv",
+    "build/eco2/src/rtl/thf_fallback.sv",
+    "build/eco2/src/rtl/thf_out.sv",
+    "build/eco2/src/rtl/thf_ring.sv",
+    "build/eco2/src/rtl/thf_cfg.sv",
+    "build/eco2/src/rtl/meshwork_thf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "meshwork_thf_tb",
+    "files": [
+      "build/eco2/src/tb/thf_tb_agent.sv",
+      "build/eco2/src/tb/thf_tb_ring.sv",
+      "build/eco2/src/tb/meshwork_thf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_config",
+      "+test=reset_min",
+      "+test=eco1_margin",
+      "+test=eco1_forward",
+      "+test=eco2_fill",
+      "+test=eco2_commit"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/thf_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/meshwork_thf.func.sdc",
+      "constraints/meshwork_thf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
