@@ -6,7 +6,7 @@
  BENCH_PERIOD_NS ?= 0.943
 -BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min
 +BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min \
-+  eco1_margin eco1_forward
++  eco1_directed
  
  BENCH_TB := tb/meshwork_thf_tb.sv tb/thf_tb_agent.sv tb/thf_tb_ring.sv
  BENCH_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
@@ -20,6 +20,15 @@
  # port flop before the verdict on the netlist counts.
 --- a/tb/meshwork_thf_tb.sv
 +++ b/tb/meshwork_thf_tb.sv
+@@ -2,7 +2,7 @@
+ // Meshwork-THF top-level testbench; +test=NAME selects the run
+ module meshwork_thf_tb;
+ 
+-  localparam int MAX_TILES = 80;
++  localparam int MAX_TILES = 128;
+   localparam int MAX_BEATS = MAX_TILES * 128;
+   localparam int INFO_WORDS = 64;
+   localparam int CONFIG_SLOT = 8;
 @@ -149,6 +149,9 @@
  
    // case data
@@ -30,7 +39,7 @@
    logic [31:0] info [0:INFO_WORDS-1];
    logic [123:0] stream [0:MAX_BEATS-1];
    logic [63:0] expect_beats [0:MAX_BEATS-1];
-@@ -359,18 +362,22 @@
+@@ -360,18 +363,22 @@
  
    task automatic load_case();
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -57,7 +66,7 @@
    endtask
  
    task automatic expect_byte(input logic [7:0] actual, input logic [7:0] expected, input string what);
-@@ -659,7 +666,7 @@
+@@ -660,7 +667,7 @@
      wait_idle();
      check_status(expected_status, 8'hFF);
      check_counters(tiles);
@@ -66,7 +75,7 @@
    endtask
  
    // raster rate, one tile start every 128 cycles from tile first to tile last
-@@ -1230,7 +1237,7 @@
+@@ -1244,7 +1251,7 @@
        end
        config_scenario(scenario);
      end
@@ -75,7 +84,7 @@
    endtask
  
    // Minimum-length resets from a random start, then core and both resets swept over a commit.
-@@ -1401,6 +1408,42 @@
+@@ -1415,6 +1422,42 @@
      end
    endtask
  
@@ -118,12 +127,11 @@
    initial begin
      load_case();
      start_run(test_name == "reset_min" || test_name == "reset_config" ? 4 * RING_PERIOD_NS : 60.0);
-@@ -1414,6 +1457,8 @@
+@@ -1428,6 +1471,7 @@
        "reset_ring": run_reset_ring();
        "reset_config": run_reset_config();
        "reset_min": run_reset_min();
-+      "eco1_margin": run_segments();
-+      "eco1_forward": run_segments();
++      "eco1_directed": run_segments();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      finish_run();

@@ -64,8 +64,7 @@
       "+test=reset_ring",
       "+test=reset_config",
       "+test=reset_min",
-      "+test=eco1_margin",
-      "+test=eco1_forward",
+      "+test=eco1_directed",
       "+test=eco2_fill",
       "+test=eco2_commit"
     ]
