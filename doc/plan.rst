@@ -622,18 +622,22 @@ banks rest on their typical-only SRAM model and are estimates.
      - Result
    * - cells after synthesis
      - 62,311 at reach 4, 64,633 at 8, 67,619 at 15 (S1); 61,904 at the freeze (R1); 62,230 with the
-       RTL register names kept (R3)
+       RTL register names kept (R3); 63,588 with equal registers kept apart (R4)
    * - cells after routing
-     - 74,598 standard cells, 8,036 of them hold buffers added after the tree (R3), against about 48,000
-       planned; 77,811 in R1
+     - 69,213 standard cells, 2,115 of them hold delay cells (R4), against at most 70,000 planned;
+       74,598 with 8,036 hold buffers in R3, 77,811 in R1
    * - routed timing, sign-off
-     - setup +5.1 ps at SS and hold +2.1 ps at FF after the threshold-swap ECO (R3); -28.5 ps at SS in
-       R1; bank paths are estimates
+     - setup +12.1 ps at SS and hold +2.9 ps at FF (R4); +5.1 and +2.1 ps in R3, -28.5 ps at SS in R1;
+       bank paths are estimates
+   * - ECO reserves at SS
+     - G-stage depth gate +162.1 ps (lane 0) and +168.9 ps (lane 1), fill select +336.6 and +376.2 ps
+       (R4, ``make eco-paths``)
    * - clock tree
-     - 231.2 to 318.8 ps at SS with derates (the latest at a bank clock pin), port registers within
-       19.0 ps of their mean (R3); 430.4 ps and 53.5 ps in R1
+     - 224.0 to 321.7 ps at SS with derates (the latest at a bank clock pin), port registers within
+       24.5 ps of their mean (R4); 318.8 and 19.0 ps in R3, 430.4 ps and 53.5 ps in R1
    * - static IR drop
-     - 3.92% on VDD and 3.43% on VSS, worst on the banks, against 3% (R3; bank currents are estimates)
+     - 1.63% on VDD and 1.57% on VSS against 3% (R4); 3.92% and 3.43%, worst on the banks, in R3 (bank
+       currents are estimates)
    * - ``FALLBACK_REACH`` chosen
      - 4, the nearest to the planned size (S1)
    * - outline

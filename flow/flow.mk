@@ -98,7 +98,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-PHONY_STAGES = cts route eco final gds route-report route-image
+PHONY_STAGES = cts route eco final gds route-report route-image eco-paths
 .PHONY: $(PHONY_STAGES) synth floorplan scan place gpl gpl-report place-report place-image check-place check-place-bad check-floorplan check-floorplan-bad flow-clean flow-force
 
 flow-force:
@@ -313,6 +313,14 @@ $(FLOW_BUILD)/reports/6_final.txt: $(FLOW_BUILD)/6_final.odb flow/report_route.t
 route-report: $(FLOW_BUILD)/reports/6_final.txt
 	cp $< runs/$(FLOW_DESIGN)_route.txt
 	@echo runs/$(FLOW_DESIGN)_route.txt
+
+# setup slack where the ECOs land, on the sign-off run's slow-corner parasitics
+ECO_PATHS_SPEF ?= build/signoff/full/parasitics/SS.spef
+
+eco-paths: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) REPORT_DB=$(FLOW_BUILD)/6_final.odb REPORT_SDC=$(FLOW_BUILD)/1_synth.sdc REPORT_SPEF=$(ECO_PATHS_SPEF) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_eco_paths.tcl > $(FLOW_LOGS)/6_5_eco_paths.log 2>&1 || { tail $(FLOW_LOGS)/6_5_eco_paths.log; exit 1; }
+	@grep "^lane" $(FLOW_LOGS)/6_5_eco_paths.log
 
 route-image: $(FLOW_BUILD)/6_final.odb
 	$(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/6_final.def IMAGE_FILE=$(FLOW_BUILD)/reports/6_final.png \

@@ -89,6 +89,26 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 routing violations; drc passes
      - 74,598
      - 51%
+   * - R4a
+     - 32e8b39 clean clone (the R3 flow), to the clock tree only
+     - clock tree and its repair, read for hold paths and the grid
+     - +0.9
+     - 0
+     - +0.8 ps, 7,546 hold buffers
+     - not routed
+     - not routed
+     - 74,093
+     - not routed
+   * - R4
+     - 0260acb clean clone, make signoff in one go
+     - GDS and full sign-off (SIGNOFF PASS, own checks 6 of 6)
+     - +12.1
+     - 0
+     - +2.9 ps at FF
+     - 0
+     - 0 routing violations; drc passes
+     - 69,213
+     - 50%
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R3 are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R4 are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

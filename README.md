@@ -8,29 +8,33 @@ closed at 943 ps (1.06 GHz).
 
 ![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the routed design of run R1 (runs/README.rst): twelve `fakeregfile_128x64` banks in six
-facing pairs across the upper part of the core under the link pins of the north edge, pixels in at the
-west edge and out at the east, drawn up to M4.
+The picture is the routed design of run R4 (runs/README.rst), whose figures the table gives: twelve
+`fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
+of the north edge, pixels in at the west edge and out at the east, drawn up to M4.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `cac8b8c` (doc/plan.rst, RTL freeze).
-A clean-checkout `make signoff` (run R3, runs/r3_clean_build.rst) reaches GDS with no routing
-violation and ends in SIGNOFF OPEN: 26 checks pass, and the two open ones stand in signoff/pending
-with their figures: the static IR drop on the banks, and the RTL-to-netlist comparison of the
-mover's registers. The routed instance count, an own check, is also over its plan and pending.
+The base design is **signed off**: a clean-checkout `make signoff` at commit `0260acb` (run R4,
+runs/r4_closure.rst) ends in SIGNOFF PASS at `meshwork_thf`, with 28 checks passing and six not
+applicable, and all six own checks pass. signoff/pending holds no row. The two functional ECOs are
+delivered as revisions of this routed database (eco/); their sign-off is not yet run, so release 1.0
+is not declared.
+
+The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
+(doc/plan.rst, RTL freeze).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 943 ps | setup +5.1 ps at SS, hold +2.1 ps at FF (sign-off, extracted; bank paths are estimates) | R3, 8768540 |
-| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R3 |
-| Size | about 48,000 instances | 62,230 synthesized, 74,598 routed (8,036 hold buffers) | R3 |
-| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443 um²); 46.09% on the scan netlist | R3 |
-| Insertion delay | at most 350 ps | 318.8 ps at the latest bank clock pin (SS, late derate) | R3 |
-| Port-register skew | 5% of the period | 19.0 ps at SS from the mean, 0 of 10,707 port registers over 47.15 ps | R3 |
-| SLVT share | at most 28% of cells | 4.16% of cells on the routed design | R3 |
-| Static IR drop | at most 3% per rail | 3.92% on VDD, 3.43% on VSS, at the banks (bank currents from their typical-only model: estimate) | R3 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% | R3 |
+| Core clock | 943 ps | setup +12.1 ps at SS, hold +2.9 ps at FF (sign-off, extracted; the hold path ends at a bank: estimate) | R4, 0260acb |
+| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R4 |
+| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized, 69,213 routed (2,115 hold delay cells) | R4 |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R4 |
+| Insertion delay | at most 350 ps | 321.7 ps at the latest bank clock pin (SS, late derate) | R4 |
+| Port-register skew | 5% of the period | 24.5 ps at SS from the mean, 0 of 10,990 port registers over 47.15 ps | R4 |
+| SLVT share | at most 28% of cells | 3.82% of cells on the routed design | R4 |
+| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.57% on VSS (bank currents from their typical-only model: estimate) | R4 |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% | R4 |
+| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS | R4 |
 
 ## Layout of the repository
 
@@ -70,7 +74,7 @@ with chain lengths and inversions traced in the database; a four-state Icarus ru
 ready or last output is unknown after both resets (on the synthesized netlist, since Icarus does not
 read the RTL's named assignment patterns); the clock insertion delay at SS against 350 ps; the SLVT
 share against 28%; the starting utilization and 3:2 outline of the scan netlist; and the routed instance
-count against the planned 48,000. They use the kit's cell models, renamed at run time for the flavours
+count against the planned 70,000. They use the kit's cell models, renamed at run time for the flavours
 in use, and copy nothing into the repository. A check that cannot run fails, and `make own-checks-bad`
 runs each on a damaged input and fails unless every one fails. `make check-reset-sync` checks the
 reset synchronizers' structure in the synthesized netlist.
