@@ -5,13 +5,15 @@ SHELL := /bin/bash
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/views.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/meshwork_thf.toml
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci model model-unit signoff-function signoff-early signoff
+.PHONY: all ci model model-unit signoff-function signoff-eco-function signoff-early signoff views
 
 all: place
 
@@ -37,18 +39,35 @@ build/model/%.log: model/murphi/%.m
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# each revision's function checks, on its patched copy
+signoff-eco-function: eco-sources
+	@status=0; \
+	for revision in $(ECO_REVISIONS); do \
+	  signoff run signoff/meshwork_thf_eco$$revision.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco$$revision-function || status=1; \
+	done; \
+	exit $$status
+
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
-# the whole sign-off on the routed design, then the checks of our own; both always run
-signoff: gds
+# The whole sign-off of the base and of both revisions, each followed by the checks of our own on
+# its database; every run goes ahead whatever the one before it gave.
+signoff: gds eco-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  signoff run signoff/meshwork_thf_eco$$revision.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco$$revision || status=1; \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(ECO_BUILD)/eco$$revision/layout/6_final.odb \
+	    OWN_CHECKS_BUILD=build/ownchecks/eco$$revision XPROP_SOURCE=$(ECO_BUILD)/eco$$revision/synth/1_synth.v || status=1; \
+	done; \
 	exit $$status
 
+# hand-off views of the base and of revisions 1 and 2 (flow/views.mk)
+views: views-base views-eco1 views-eco2
+
 # every CI step runs, and the last line counts them
-CI_STEPS := model-unit signoff-function gpl signoff-early check-floorplan-bad
+CI_STEPS := model-unit signoff-function signoff-eco-function gpl signoff-early check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; \

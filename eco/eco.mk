@@ -88,3 +88,84 @@ eco-synth: $(ECO_NETLISTS) $(FLOW_BUILD)/1_synth.v
 	  set -- $$($(call eco_figures,$(ECO_BUILD)/eco$$revision/synth/reports/synth_stat.txt)); \
 	  printf '%-10s %8d %8d %8d %8d\n' $$revision $$1 $$2 $$(($$1 - base_cells)) $$(($$2 - base_flops)); \
 	done
+
+# Layout of each revision: the patch on the routed database of the revision before it, incremental
+# routing, threshold swaps of the patch's own cells, fill and GDS. These rules use flow/flow.mk's
+# settings and must be read after it.
+ECO_LIMIT ?= 300
+ECO_START_DB_1 = $(FLOW_BUILD)/6_final.odb
+ECO_START_NETLIST_1 = $(FLOW_BUILD)/1_synth.v
+ECO_START_DB_2 = $(ECO_BUILD)/eco1/layout/6_final.odb
+ECO_START_NETLIST_2 = $(ECO_BUILD)/eco1/synth/1_synth.v
+ECO_PATCH_SCRIPTS = flow/eco_patch.py flow/eco_logic.py
+
+.PHONY: eco-layout $(ECO_REVISIONS:%=eco%-layout)
+
+define eco_layout_rules
+ECO_LAYOUT_$(1) := $(ECO_BUILD)/eco$(1)/layout
+ECO_ENV_$(1) = $$(FLOW_ENV) ECO_LAYOUT=$(ECO_BUILD)/eco$(1)/layout ECO_PREFIX=eco$(1)
+
+$(ECO_BUILD)/eco$(1)/layout/1_synth.sdc: $(FLOW_BUILD)/1_synth.sdc
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	cp $$< $$@
+
+# the patch: changed cones copied in, new flops on their clock leaves and chains, new cells placed
+$(ECO_BUILD)/eco$(1)/layout/6_0_patch.stamp: $$(ECO_START_DB_$(1)) $$(ECO_START_NETLIST_$(1)) $(ECO_BUILD)/eco$(1)/synth/1_synth.v eco-force
+	$$(call eco_stamp,$$(ECO_START_DB_$(1)) $$(ECO_START_NETLIST_$(1)) $(ECO_BUILD)/eco$(1)/synth/1_synth.v $$(ECO_PATCH_SCRIPTS),$$(ECO_LIMIT) $$(LAYOUT_VT) $$(FILL_CELLS))
+
+$(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.stamp
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	$$(FLOW_PYTHON) flow/eco_patch.py --database $$(ECO_START_DB_$(1)) --start-netlist $$(ECO_START_NETLIST_$(1)) \
+	  --patched-netlist $(ECO_BUILD)/eco$(1)/synth/1_synth.v --output $$@ --changes $$(@D)/6_0_patch_changes.txt \
+	  --prefix eco$(1) --limit $$(ECO_LIMIT) --fill '$$(FILL_CELLS)' --work $$(@D)/patch \
+	  > $$(@D)/logs/6_0_patch.log 2>&1 || { tail $$(@D)/logs/6_0_patch.log; rm -f $$@; exit 1; }
+	@grep -E "^(cone diff|start netlist|matched|added)" $$(@D)/logs/6_0_patch.log
+
+# incremental global and detailed routing of the nets whose pins changed
+$(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb eco-force
+	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl,$$(STAGE_SETTINGS))
+
+$(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp
+	$$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \
+	  > $$(@D)/logs/6_1_route.log 2>&1 || { tail $$(@D)/logs/6_1_route.log; rm -f $$@; exit 1; }
+	@grep -E "violations|ANT-|ECO:" $$(@D)/logs/6_1_route.log | tail -4
+
+# setup on extracted parasitics at both corners; the patch's cells may take SLVT twins
+$(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp: $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb $(ECO_BUILD)/eco$(1)/layout/1_synth.sdc eco-force
+	$$(call eco_stamp,$$^ flow/load.tcl flow/extract.tcl flow/eco_finish_timing.tcl,$$(STAGE_SETTINGS) $$(REPAIR_CORNERS))
+
+$(ECO_BUILD)/eco$(1)/layout/6_2_swaps.txt: $(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp
+	$$(ECO_ENV_$(1)) FLOW_CORNERS='$$(REPAIR_CORNERS)' $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_timing.tcl \
+	  > $$(@D)/logs/6_2_timing.log 2>&1 || { tail $$(@D)/logs/6_2_timing.log; rm -f $$@; exit 1; }
+	@grep -E "^(== |worst slack|tns|ECO:)" $$(@D)/logs/6_2_timing.log
+
+# final database, DEF and netlists, then the GDS as the base flow streams it
+$(ECO_BUILD)/eco$(1)/layout/6_final.stamp: $(ECO_BUILD)/eco$(1)/layout/6_2_swaps.txt eco-force
+	$$(call eco_stamp,$$(<D)/6_1_route.odb $$< flow/load.tcl flow/eco_finish.tcl,$$(STAGE_SETTINGS))
+
+$(ECO_BUILD)/eco$(1)/layout/6_final.odb: $(ECO_BUILD)/eco$(1)/layout/6_final.stamp
+	$$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish.tcl \
+	  > $$(@D)/logs/6_3_final.log 2>&1 || { tail $$(@D)/logs/6_3_final.log; rm -f $$@; exit 1; }
+	@grep -E "ECO:" $$(@D)/logs/6_3_final.log
+
+$(ECO_BUILD)/eco$(1)/layout/klayout.lyt: $(ECO_BUILD)/eco$(1)/layout/6_final.odb
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $$@ --reference-dir $$(@D) --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $$(foreach vt,$$(LAYOUT_VT),$$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
+	  $$(FLOW_HOME)/platforms/asap7/lef/$$(BANK_MACRO).lef
+
+$(ECO_BUILD)/eco$(1)/layout/6_final.gds: $(ECO_BUILD)/eco$(1)/layout/6_final.odb $(ECO_BUILD)/eco$(1)/layout/klayout.lyt
+	$$(FLOW_ENV) klayout -zz -rd design_name=$$(FLOW_DESIGN) -rd in_def=$$(@D)/6_final.def \
+	  -rd in_files="$$(foreach vt,$$(LAYOUT_VT),$$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$$(@D)/6_final.new.gds -rd tech_file=$$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $$(@D)/logs/6_4_gds.log 2>&1 || { tail $$(@D)/logs/6_4_gds.log; exit 1; }
+	@if grep -E "ERROR|WARN.*via" $$(@D)/logs/6_4_gds.log; then echo "GDS merge reported errors"; exit 1; fi
+	mv $$(@D)/6_final.new.gds $$@
+
+eco$(1)-layout: $(ECO_BUILD)/eco$(1)/layout/6_final.gds
+	@grep -E "^# eco" $(ECO_BUILD)/eco$(1)/layout/6_0_patch_changes.txt
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout_rules,$(revision))))
+
+eco-layout: $(ECO_REVISIONS:%=eco%-layout)

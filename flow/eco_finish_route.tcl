@@ -1,0 +1,96 @@
+# Functional ECO: incremental routing of the nets whose pins the patch changed, on the routed database
+set layout $::env(ECO_LAYOUT)
+set database $layout/6_0_patch.odb
+source flow/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set block [ord::get_db_block]
+
+# nets of the change list
+set nets {}
+set changes [open $layout/6_0_patch_changes.txt]
+while {[gets $changes line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "net"} {
+    lappend nets [lindex $fields 1]
+  }
+}
+close $changes
+
+# The global router reroutes a net when its pins differ from those that it read at the start of the
+# incremental window, and the patch changed them in an earlier session. So each net of the list
+# drops its wires, and one of its pins is taken off while the router reads the design and put back
+# inside the window.
+set held {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] > 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    lappend held $iterm $net
+  }
+}
+global_route -start_incremental
+foreach {iterm net} $held {
+  $iterm connect $net
+}
+global_route -end_incremental -congestion_report_file $layout/reports/6_1_congestion.rpt
+set rerouted [expr {[llength $held] / 2}]
+puts "ECO: $rerouted nets routed again"
+
+# Detailed routing can stop with DRT-1231 (a pin without an access point) on a net that the patch did
+# not touch but that lies beside it. The named net then loses its wires too and routing starts again,
+# up to five times; any other error stops the stage.
+proc eco_detailed_route {block route_args} {
+  for {set attempt 0} {1} {incr attempt} {
+    set out ""
+    if {![catch {tee -variable out [list detailed_route {*}$route_args]} err]} {
+      return
+    }
+    if {![string match *DRT-1231* $err] || $attempt >= 5} {
+      error "ECO: detailed routing stopped: $err"
+    }
+    set freed 0
+    foreach {- pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $out] {
+      set cut [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+        puts "ECO: DRT-1231 on $pin, net [$net getName] routed again"
+      }
+    }
+    if {$freed == 0} {
+      error "ECO: DRT-1231 without a routed net to free: $err"
+    }
+  }
+}
+
+set route_args [list -output_drc $layout/reports/6_1_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+eco_detailed_route $block $route_args
+
+# each antenna repair needs another pass of the router
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  eco_detailed_route $block $route_args
+  incr round
+}
+check_antennas -report_file $layout/reports/6_1_antennas.rpt
+
+check_placement -verbose
+report_design_area
+write_db $layout/6_1_route.odb
