@@ -16,9 +16,14 @@ of the north edge, pixels in at the west edge and out at the east, drawn up to M
 
 The base design is **signed off**: a clean-checkout `make signoff` at commit `0260acb` (run R4,
 runs/r4_closure.rst) ends in SIGNOFF PASS at `meshwork_thf`, with 28 checks passing and six not
-applicable, and all six own checks pass. signoff/pending holds no row. The two functional ECOs are
-delivered as revisions of this routed database (eco/); their sign-off is not yet run, so release 1.0
-is not declared.
+applicable, and all six own checks pass. signoff/pending holds no row.
+
+The two functional ECOs are revisions of this routed database: revision 1 carries ECO 1, revision 2
+carries ECO 1 and ECO 2 (doc/interface.rst, Revisions). Their RTL and bench changes are patches in
+eco/, and both revision benches pass (`make signoff-eco-function`). The layout stages are written
+(flow/eco_patch.py, eco/eco.mk); ECO 1's patch on the R4 base adds 281 cells and removes 181, and its
+incremental routing and the revisions' sign-off (signoff/meshwork_thf_eco1.toml and _eco2.toml) have
+not yet completed. **Release 1.0 is not declared**, and the revisions are not signed off.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
@@ -48,8 +53,9 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 | constraints/ | SDC by mode (`func`, `shift`), clocks, interfaces and crossings |
 | flow/ | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and GDS scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | plan, interface and design-review table (reStructuredText) |
+| eco/ | the two ECOs as RTL and bench patches, each revision's design description, and its make rules |
+| signoff/ | sign-off configurations of the base and both revisions, and the locked limits |
+| doc/ | plan, interface, integration notes and design-review table (reStructuredText) |
 | runs/ | run table, run records and report excerpts |
 
 ## Building and testing
@@ -59,7 +65,8 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `make ci`: the reference model's unit tests, `signoff run signoff/meshwork_thf.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its own checks
+lock,design,bench,coverage,mutants`, the lock, design and bench checks of each revision on its
+patched copy, the flow through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, and
 flow/check_floorplan.py against the floorplan and scan targets), `signoff run --early` on the placed
 database, and the floorplan check on a damaged copy, which must fail.
@@ -68,7 +75,8 @@ database, and the floorplan check on a damaged copy, which must fail.
 trees, global and detailed routing, an ECO stage that repairs setup and slew on the routed database by
 swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, then fill and
 GDS; about two hours at eight threads) and runs `signoff run signoff/meshwork_thf.toml` with every group in both modes, then
-`make own-checks`. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
+`make own-checks`. It then builds each revision's layout from the database before it and runs its
+sign-off configuration and the own checks on it. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
 scan shift simulation of all nine chains in Icarus on the netlist written from the routed database,
 with chain lengths and inversions traced in the database; a four-state Icarus run in which no valid,
 ready or last output is unknown after both resets (on the synthesized netlist, since Icarus does not
@@ -81,7 +89,10 @@ reset synchronizers' structure in the synthesized netlist.
 
 Other targets: `make bench` (all bench runs locally), `make model` (the Murphi models, outside CI;
 needs Debian's rumur), `make synth`, `make place`, `make cts`, `make route` (through detailed routing),
-`make eco` (through the ECO stage), `make gds`, `make route-report`, `make route-image`. Each stage keeps a stamp of its inputs'
+`make eco` (through the ECO stage), `make gds`, `make route-report`, `make route-image`, `make
+eco-paths` (setup slack where the ECOs land), `make eco-sources`, `make eco-synth` and `make
+eco-layout` (the revisions), and `make views` (hand-off views of the base and both revisions, see
+doc/integration.rst). Each stage keeps a stamp of its inputs'
 checksums and settings and runs again only when they change.
 
 ## Tools
