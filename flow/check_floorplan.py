@@ -30,7 +30,10 @@ def report(topic, ok, text):
         misses.append(topic)
 
 
-# utilization: scan netlist cells and banks over the core, taps left out
+# Utilization: cells of the scan netlist and banks over the core. Taps and the cells that the flow adds
+# at placement (port buffers and repair buffers, named by their tools) are left out, so that the figure
+# is the starting utilization that the outline was sized for.
+FLOW_ADDED = ("input", "output", "scan_in_", "scan_out_", "place", "wire", "load_slew", "rebuffer", "split", "clone")
 cell_area = 0
 macro_area = 0
 for inst in block.getInsts():
@@ -38,12 +41,12 @@ for inst in block.getInsts():
     area = master.getWidth() * master.getHeight()
     if master.isBlock():
         macro_area += area
-    elif not master.getName().startswith("TAPCELL"):
+    elif not master.getName().startswith("TAPCELL") and not inst.getName().startswith(FLOW_ADDED):
         cell_area += area
 core_area = core.dx() * core.dy()
 utilization = 100.0 * (cell_area + macro_area) / core_area
 target = float(settings["CORE_UTILIZATION"])
-report("utilization", abs(utilization - target) <= 1.5, f"{utilization:.2f}% against {target:.0f}% starting (1.5 points for port buffers and ties)")
+report("utilization", abs(utilization - target) <= 1.0, f"{utilization:.2f}% of the scan netlist and banks against {target:.0f}% starting")
 aspect = die.dx() / die.dy()
 report("outline", abs(aspect - float(settings["DIE_ASPECT"])) <= 0.01 * float(settings["DIE_ASPECT"]), f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, ratio {aspect:.3f}, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
 
