@@ -110,14 +110,14 @@ $(ECO_BUILD)/eco$(1)/layout/1_synth.sdc: $(FLOW_BUILD)/1_synth.sdc
 	cp $$< $$@
 
 # the patch: changed cones copied in, new flops on their clock leaves and chains, new cells placed
-$(ECO_BUILD)/eco$(1)/layout/6_0_patch.stamp: $$(ECO_START_DB_$(1)) $$(ECO_START_NETLIST_$(1)) $(ECO_BUILD)/eco$(1)/synth/1_synth.v eco-force
-	$$(call eco_stamp,$$(ECO_START_DB_$(1)) $$(ECO_START_NETLIST_$(1)) $(ECO_BUILD)/eco$(1)/synth/1_synth.v $$(ECO_PATCH_SCRIPTS),$$(ECO_LIMIT) $$(LAYOUT_VT) $$(FILL_CELLS))
+$(ECO_BUILD)/eco$(1)/layout/6_0_patch.stamp: $$(ECO_START_DB_$(1)) $$(ECO_START_NETLIST_$(1)) $(ECO_BUILD)/eco$(1)/synth/1_synth.v $(FLOW_BUILD)/1_synth.sdc eco-force
+	$$(call eco_stamp,$$(filter-out eco-force,$$^) $$(ECO_PATCH_SCRIPTS),$$(ECO_LIMIT) $$(LAYOUT_VT) $$(FILL_CELLS) $$(DONT_USE_CELLS) $$(SLEW_MARGIN_PCT) $$(SETUP_MARGIN_PS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.stamp
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	$$(FLOW_PYTHON) flow/eco_patch.py --database $$(ECO_START_DB_$(1)) --start-netlist $$(ECO_START_NETLIST_$(1)) \
 	  --patched-netlist $(ECO_BUILD)/eco$(1)/synth/1_synth.v --output $$@ --changes $$(@D)/6_0_patch_changes.txt \
-	  --prefix eco$(1) --limit $$(ECO_LIMIT) --fill '$$(FILL_CELLS)' --work $$(@D)/patch \
+	  --prefix eco$(1) --limit $$(ECO_LIMIT) --fill '$$(FILL_CELLS)' --sdc $(FLOW_BUILD)/1_synth.sdc --work $$(@D)/patch \
 	  > $$(@D)/logs/6_0_patch.log 2>&1 || { tail $$(@D)/logs/6_0_patch.log; rm -f $$@; exit 1; }
 	@grep -E "^(cone diff|start netlist|matched|added)" $$(@D)/logs/6_0_patch.log
 
@@ -132,7 +132,7 @@ $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route
 
 # setup on extracted parasitics at both corners; the patch's cells may take SLVT twins
 $(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp: $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb $(ECO_BUILD)/eco$(1)/layout/1_synth.sdc eco-force
-	$$(call eco_stamp,$$^ flow/load.tcl flow/extract.tcl flow/eco_finish_timing.tcl,$$(STAGE_SETTINGS) $$(REPAIR_CORNERS))
+	$$(call eco_stamp,$$(filter-out eco-force,$$^) flow/load.tcl flow/extract.tcl flow/eco_finish_timing.tcl,$$(STAGE_SETTINGS) $$(REPAIR_CORNERS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_2_swaps.txt: $(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp
 	$$(ECO_ENV_$(1)) FLOW_CORNERS='$$(REPAIR_CORNERS)' $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_timing.tcl \

@@ -43,13 +43,32 @@ global_route -end_incremental -congestion_report_file $layout/reports/6_1_conges
 set rerouted [expr {[llength $held] / 2}]
 puts "ECO: $rerouted nets routed again"
 
-# Detailed routing can stop with DRT-1231 (a pin without an access point) on a net that the patch did
-# not touch but that lies beside it. The named net then loses its wires too and routing starts again,
-# up to five times; any other error stops the stage.
+# Detailed routing in steps. The router's own schedule starts with three passes that rip up every net
+# of every window, which on this database reroutes the whole block and stopped each time on DRT-1231
+# (a pin without an access point in its window) at pins that the patch did not touch, three times in
+# 40-minute attempts. Here one incremental pass routes the nets without wires along their guides, and
+# passes that rip up only around violations follow, with the window offsets of the router's own
+# schedule, until none are left.
+proc eco_route_steps {route_args} {
+  detailed_route -single_step_dr {*}$route_args
+  drt::step_dr 7 0 8 16 32 32 0.95 3 1
+  set offsets {0 -2 -5 -6}
+  for {set pass 0} {$pass < 40 && [detailed_route_num_drvs] > 0} {incr pass} {
+    drt::step_dr 7 [lindex $offsets [expr {$pass % 4}]] 8 16 32 32 0.95 0 0
+    puts "ECO: detailed routing pass $pass, [detailed_route_num_drvs] violations"
+  }
+  set left [detailed_route_num_drvs]
+  drt::step_end
+  if {$left > 0} {
+    error "ECO: detailed routing left $left violations"
+  }
+}
+
+# A DRT-1231 that remains frees the named net's wires, and routing starts again, up to five times.
 proc eco_detailed_route {block route_args} {
   for {set attempt 0} {1} {incr attempt} {
     set out ""
-    if {![catch {tee -variable out [list detailed_route {*}$route_args]} err]} {
+    if {![catch {tee -variable out [list eco_route_steps $route_args]} err]} {
       return
     }
     if {![string match *DRT-1231* $err] || $attempt >= 5} {

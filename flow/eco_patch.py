@@ -23,10 +23,18 @@ parser.add_argument("--prefix", required=True)
 parser.add_argument("--limit", type=int, default=300)
 parser.add_argument("--fill", default="")
 parser.add_argument("--work", required=True)
+parser.add_argument("--sdc", required=True)
 args = parser.parse_args()
 
 tech = Tech()
 design = Design(tech)
+# slow-corner views for the electrical repair of the patch's own cells
+platform = os.environ["PLATFORM_DIR"]
+for vt in os.environ["LAYOUT_VT"].split():
+    for group in (f"AO_{vt}VT_SS_nldm_211120.lib.gz", f"INVBUF_{vt}VT_SS_nldm_220122.lib.gz",
+                  f"OA_{vt}VT_SS_nldm_211120.lib.gz", f"SIMPLE_{vt}VT_SS_nldm_211120.lib.gz", f"SEQ_{vt}VT_SS_nldm_220123.lib"):
+        design.evalTclString(f"read_liberty {platform}/lib/NLDM/asap7sc7p5t_{group}")
+design.evalTclString(f"read_liberty {platform}/lib/NLDM/{os.environ['BANK_MACRO']}.lib")
 design.readDb(args.database)
 block = design.getBlock()
 db = block.getDataBase()
@@ -549,8 +557,68 @@ for name, flop in new_flops.items():
     print(f"new register {name}: clock leaf {leaf.getName()} of {source_name}, scan after {plain(neighbour.getName())}")
 
 
+# The copied cells keep the drive of the synthesized netlist, which has no buffers yet: one of ECO 1's
+# insert decisions drove 35 loads from a NAND2x1 at 570 ps of slew. The patch's own cells and nets get
+# the flow's electrical repair at the slow corner, with every other instance and net held.
+for inst, _ in added_insts:
+    x, y = target[inst.getName()]
+    x = min(max(int(x - inst.getMaster().getWidth() / 2), core.xMin()), core.xMax() - inst.getMaster().getWidth())
+    y = min(max(int(y - inst.getMaster().getHeight() / 2), core.yMin()), core.yMax() - inst.getMaster().getHeight())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+design.evalTclString(f"read_sdc {args.sdc}")
+design.evalTclString("set_propagated_clock [all_clocks]")
+design.evalTclString(f"source {platform}/setRC.tcl")
+design.evalTclString(f"set_dont_use {{{os.environ['DONT_USE_CELLS']}}}")
+held_insts = {}
+for inst in block.getInsts():
+    if inst.getName() not in new_set:
+        held_insts[inst.getName()] = inst.isDoNotTouch()
+        inst.setDoNotTouch(True)
+own_nets = set()
+for inst, _ in added_insts:
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            own_nets.add(iterm.getNet().getName())
+held_nets = {}
+for net in block.getNets():
+    if net.getName() not in own_nets:
+        held_nets[net.getName()] = net.isDoNotTouch()
+        net.setDoNotTouch(True)
+design.evalTclString("estimate_parasitics -placement")
+design.evalTclString(f"repair_design -slew_margin {os.environ.get('SLEW_MARGIN_PCT', '10')}")
+design.evalTclString("report_worst_slack -max -digits 1")
+design.evalTclString(f"repair_timing -setup -setup_margin {os.environ.get('SETUP_MARGIN_PS', '0')} -skip_pin_swap "
+                     "-skip_gate_cloning -max_passes 20")
+design.evalTclString("report_worst_slack -max -digits 1")
+for inst in block.getInsts():
+    if inst.getName() in held_insts:
+        inst.setDoNotTouch(held_insts[inst.getName()])
+for net in block.getNets():
+    if net.getName() in held_nets:
+        net.setDoNotTouch(held_nets[net.getName()])
+
+# buffers of the repair take the patch's prefix
+for inst in block.getInsts():
+    name = inst.getName()
+    if name in new_set or name in insts_before:
+        continue
+    while True:
+        new_count[0] += 1
+        renamed = f"{args.prefix}_{new_count[0]}"
+        if block.findInst(renamed) is None:
+            break
+    inst.rename(renamed)
+    inst.setPlacementStatus("PLACED")
+    added_insts.append((inst, "buffer of the patch's own net"))
+    new_set.add(renamed)
+for inst, _ in added_insts:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+            touched_nets.add(iterm.getNet().getName())
+
 # Placement: the fill goes, every other instance is locked, and the new cells are legalized from
-# their targets into free sites; the fill that the new cells leave room for comes back as it was.
+# their places into free sites; the fill that the new cells leave room for comes back as it was.
 fill_masters = set(args.fill.split())
 fill = []
 for inst in list(block.getInsts()):
@@ -565,12 +633,6 @@ for inst in block.getInsts():
     statuses[inst.getName()] = inst.getPlacementStatus()
     if inst.getPlacementStatus() not in ("NONE", "UNPLACED"):
         inst.setPlacementStatus("LOCKED")
-for inst, _ in added_insts:
-    x, y = target[inst.getName()]
-    x = min(max(int(x - inst.getMaster().getWidth() / 2), core.xMin()), core.xMax() - inst.getMaster().getWidth())
-    y = min(max(int(y - inst.getMaster().getHeight() / 2), core.yMin()), core.yMax() - inst.getMaster().getHeight())
-    inst.setLocation(x, y)
-    inst.setPlacementStatus("PLACED")
 if added_insts:
     design.evalTclString("detailed_placement")
 for inst in block.getInsts():
