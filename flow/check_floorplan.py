@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_trace import ClockTrace, driver  # noqa: E402
 
 database = sys.argv[1]
+scan_database = sys.argv[2]
 settings = os.environ
 tech = Tech()
 design = Design(tech)
@@ -30,20 +31,24 @@ def report(topic, ok, text):
         misses.append(topic)
 
 
-# Utilization: cells of the scan netlist and banks over the core. Taps and the cells that the flow adds
-# at placement (port buffers and repair buffers, named by their tools) are left out, so that the figure
-# is the starting utilization that the outline was sized for.
-FLOW_ADDED = ("input", "output", "scan_in_", "scan_out_", "place", "wire", "load_slew", "rebuffer", "split", "clone")
+# Utilization of the scan netlist and banks over the core, read on the database before placement.
+# Timing-driven placement removes synthesis buffers and inserts its own, so the placed database no
+# longer holds the netlist that the outline was sized for.
+scan_db = odb.dbDatabase.create()
+if odb.read_db(scan_db, scan_database) is None:
+    sys.exit(f"check_floorplan: cannot read {scan_database}")
+scan_block = scan_db.getChip().getBlock()
 cell_area = 0
 macro_area = 0
-for inst in block.getInsts():
+for inst in scan_block.getInsts():
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight()
     if master.isBlock():
         macro_area += area
-    elif not master.getName().startswith("TAPCELL") and not inst.getName().startswith(FLOW_ADDED):
+    elif not master.getName().startswith("TAPCELL"):
         cell_area += area
-core_area = core.dx() * core.dy()
+scan_core = scan_block.getCoreArea()
+core_area = scan_core.dx() * scan_core.dy()
 utilization = 100.0 * (cell_area + macro_area) / core_area
 target = float(settings["CORE_UTILIZATION"])
 report("utilization", abs(utilization - target) <= 1.0, f"{utilization:.2f}% of the scan netlist and banks against {target:.0f}% starting")

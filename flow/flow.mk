@@ -7,7 +7,8 @@ FLOW_RTL ?= rtl/thf_pkg.sv $(filter-out rtl/thf_pkg.sv,$(sort $(wildcard rtl/*.s
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
-FLOW_THREADS ?= 6
+# Runs repeat exactly only at one thread count. The records were made at eight.
+FLOW_THREADS ?= 8
 PYTHON_EXE ?= python3
 
 # synthesis: LVT cells at the slow corner; from the floorplan on, repair may swap to SLVT where timing needs it
@@ -165,14 +166,15 @@ check-place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/$(FLOW_DESIGN).func.sdc $(F
 	done
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
-	$(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/3_place.odb
+	$(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/2_scan_swap.odb
 
 gpl: check-place check-floorplan
 
 # the floorplan check must fail on a damaged copy, for each kind of damage
 check-floorplan-bad: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_PYTHON) tests/cases/bad_floorplan/damage.py $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/bad_floorplan.odb
-	@if $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/bad_floorplan.odb > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	$(FLOW_PYTHON) tests/cases/bad_floorplan/grow_netlist.py $(FLOW_BUILD)/2_scan_swap.odb $(FLOW_BUILD)/bad_scan_swap.odb
+	@if $(FLOW_PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/bad_floorplan.odb $(FLOW_BUILD)/bad_scan_swap.odb > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; \
 	fi
 	@grep -E "^(MISS|check_floorplan)" $(FLOW_LOGS)/check_floorplan_bad.log
