@@ -66,12 +66,24 @@ eco-sources: $(ECO_SOURCES)
 # synthesis of each copy with the flow's script and settings
 eco_rtl = $(ECO_BUILD)/eco$(1)/src/rtl/thf_pkg.sv $$(ls $(ECO_BUILD)/eco$(1)/src/rtl/*.sv | grep -v '/thf_pkg\.sv$$')
 
-$(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/synth/1_synth.stamp): $(ECO_BUILD)/eco%/synth/1_synth.stamp: $(ECO_BUILD)/eco%/src/design.json eco-force
-	$(call eco_stamp,$(ECO_BUILD)/eco$*/src/rtl/*.sv flow/synth.tcl,$(FLOW_VT) $(ABC_DELAY_PS))
+# The never-written memory words of the start netlist, which the revision's synthesis keeps
+ECO_START_NETLIST_1 = $(FLOW_BUILD)/1_synth.v
+ECO_START_NETLIST_2 = $(ECO_BUILD)/eco1/synth/1_synth.v
+
+$(ECO_BUILD)/eco1/synth/keep_words.txt: $(ECO_START_NETLIST_1) flow/eco_keep_words.py
+	@mkdir -p $(@D)
+	python3 flow/eco_keep_words.py $< $@
+
+$(ECO_BUILD)/eco2/synth/keep_words.txt: $(ECO_START_NETLIST_2) flow/eco_keep_words.py
+	@mkdir -p $(@D)
+	python3 flow/eco_keep_words.py $< $@
+
+$(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/synth/1_synth.stamp): $(ECO_BUILD)/eco%/synth/1_synth.stamp: $(ECO_BUILD)/eco%/src/design.json $(ECO_BUILD)/eco%/synth/keep_words.txt eco-force
+	$(call eco_stamp,$(ECO_BUILD)/eco$*/src/rtl/*.sv $(ECO_BUILD)/eco$*/synth/keep_words.txt flow/synth.tcl,$(FLOW_VT) $(ABC_DELAY_PS))
 
 $(ECO_NETLISTS): $(ECO_BUILD)/eco%/synth/1_synth.v: $(ECO_BUILD)/eco%/synth/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
-	env TMPDIR=$(ECO_TMPDIR) DESIGN_NAME=meshwork_thf FLOW_BUILD=$(@D) FLOW_HOME=$(FLOW_HOME) \
+	env TMPDIR=$(ECO_TMPDIR) KEEP_WORDS=$(@D)/keep_words.txt DESIGN_NAME=meshwork_thf FLOW_BUILD=$(@D) FLOW_HOME=$(FLOW_HOME) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_VT='$(FLOW_VT)' ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	  RTL_FILES="$$(echo $(call eco_rtl,$*))" \
 	  $(YOSYS) -c flow/synth.tcl > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
@@ -94,9 +106,7 @@ eco-synth: $(ECO_NETLISTS) $(FLOW_BUILD)/1_synth.v
 # settings and must be read after it.
 ECO_LIMIT ?= 300
 ECO_START_DB_1 = $(FLOW_BUILD)/6_final.odb
-ECO_START_NETLIST_1 = $(FLOW_BUILD)/1_synth.v
 ECO_START_DB_2 = $(ECO_BUILD)/eco1/layout/6_final.odb
-ECO_START_NETLIST_2 = $(ECO_BUILD)/eco1/synth/1_synth.v
 ECO_PATCH_SCRIPTS = flow/eco_patch.py flow/eco_logic.py
 
 .PHONY: eco-layout $(ECO_REVISIONS:%=eco%-layout)
@@ -169,3 +179,11 @@ endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout_rules,$(revision))))
 
 eco-layout: $(ECO_REVISIONS:%=eco%-layout)
+
+# the [frozen] except list of each revision's sign-off configuration, from its patch's change list
+.PHONY: eco-except
+eco-except: $(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/layout/6_0_patch.odb)
+	@for revision in $(ECO_REVISIONS); do \
+	  python3 flow/eco_except.py --changes $(ECO_BUILD)/eco$$revision/layout/6_0_patch_changes.txt \
+	    --config signoff/meshwork_thf_eco$$revision.toml || exit 1; \
+	done

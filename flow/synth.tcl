@@ -48,6 +48,22 @@ opt_clean
 
 opt -fast -full -keepdc
 memory_map
+
+# An ECO revision keeps the never-written memory words that its start netlist holds (KEEP_WORDS, one
+# a line). The routed database has those registers, and a resynthesis that drops some of them cannot
+# be proved equal to it.
+if {[info exists ::env(KEEP_WORDS)]} {
+  set file [open $::env(KEEP_WORDS)]
+  set words [split [string trim [read $file]] \n]
+  close $file
+  foreach word $words {
+    if {$word eq ""} continue
+    set wire w:[string map {[ ? ] ?} $word]
+    select -assert-count 1 $wire
+    setattr -set keep 1 $wire
+    setattr -set keep 1 $wire {%ci1:+[Q]}
+  }
+}
 opt -full -keepdc
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -keepdc
