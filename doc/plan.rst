@@ -592,6 +592,24 @@ proved equivalent to its RTL patch and signed off again with the same limits.
        spatial fallback
      - the ring and configuration registers, and the temporal flag next to G
 
+A revision is built from the routed database of the one before it (eco/eco.mk). The RTL and bench
+patches go onto a copy of the sources, and the copy is synthesized with the flow's script. The
+mover's six-entry arrays become eight-word memories whose words 6 and 7 are never written, and
+synthesis keeps a different part of those words each time the RTL changes. The revision's synthesis
+therefore keeps every never-written word that its start netlist holds (flow/eco_keep_words.py lists
+them), because a register of the routed database that the new netlist lacks cannot be proved equal.
+
+flow/eco_patch.py compares the next-state function of every register in the two netlists, copies the
+changed cones into the database, and takes any signal that the database already carries instead of
+copying it (found by simulation and proved by ABC). New flops go on the nearest leaf of their clock
+gate and into the chain after the nearest flop of that gate. Gates that then drive nothing are
+removed, and where a new gate of the same cell would land within 10 um of a freed one, the freed gate
+is used again in place, keeping its name and site. The new cells are legalized into free sites with
+every other instance locked. The changed nets are then routed again incrementally, the patch's own
+cells take their SLVT twins where setup on extracted parasitics misses the 15 ps margin, and fill and
+GDS follow. The [frozen] table of each revision's sign-off names its new flops and removed gates,
+written by flow/eco_except.py from the patch's change list.
+
 RTL freeze
 ----------
 

@@ -24,7 +24,7 @@ with open(args.changes) as changes:
                 registers.append(fields[2])
         elif fields[0] == "removed" and len(fields) == 4:
             removed.append(fields[1])
-        elif fields[0] not in ("register", "added", "moved", "fill", "net", "output", "removed"):
+        elif fields[0] not in ("register", "added", "moved", "fill", "net", "output", "removed", "reused"):
             sys.exit(f"{args.changes}:{number}: unknown line: {line.strip()}")
         elif fields[0] == "moved":
             sys.exit(f"{args.changes}:{number}: the patch moved a start cell, which the revision may not do")

@@ -156,6 +156,8 @@ if unlike:
 # edit log
 added_insts = []
 removed_insts = []
+removed_places = {}
+reused = []
 touched_nets = set()
 new_count = [0]
 
@@ -348,6 +350,7 @@ def sweep(nets):
         inputs = [iterm.getNet().getName() for iterm in inst.getITerms()
                   if iterm.isInputSignal() and iterm.getNet() is not None]
         removed_insts.append((inst.getName(), master.getName(), "drives nothing after the patch"))
+        removed_places[inst.getName()] = (inst.getLocation(), inst.getOrient())
         touched_nets.update(inputs)
         output_names = [other.getName() for other in outputs]
         odb.dbInst_destroy(inst)
@@ -557,6 +560,52 @@ for name, flop in new_flops.items():
     print(f"new register {name}: clock leaf {leaf.getName()} of {source_name}, scan after {plain(neighbour.getName())}")
 
 
+# A gate that the patch frees is used again where a new gate of the same cell would land within
+# REUSE_UM of it. It keeps its name and place, and only its connections change, so the layout's
+# base layers stay as they were there. A reused gate keeps its size too, so a gate with more than
+# REUSE_LOADS loads stays new, where repair can size and buffer it: ECO 1's insert decision drives 35.
+REUSE_UM = 10.0
+REUSE_LOADS = 4
+
+
+def load_count(inst):
+    return sum(1 for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None
+               for other in iterm.getNet().getITerms() if other.isInputSignal())
+
+
+candidates = []
+for inst, reason in added_insts:
+    if not reason.startswith(("logic of", "constant")) or load_count(inst) > REUSE_LOADS:
+        continue
+    for name, master_name, _ in removed_insts:
+        if master_name != inst.getMaster().getName():
+            continue
+        (x, y), _ = removed_places[name]
+        width = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        gap = distance(target[inst.getName()], (x + width / 2, y + height / 2)) / dbu
+        if gap <= REUSE_UM:
+            candidates.append((gap, inst.getName(), name))
+taken_new = set()
+taken_old = set()
+for gap, new_name, old_name in sorted(candidates):
+    if new_name in taken_new or old_name in taken_old:
+        continue
+    taken_new.add(new_name)
+    taken_old.add(old_name)
+    inst = block.findInst(new_name)
+    (x, y), orient = removed_places[old_name]
+    reason = next(reason for other, reason in added_insts if other.getName() == new_name)
+    inst.rename(old_name)
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    reused.append((inst, reason, gap))
+added_insts = [(inst, reason) for inst, reason in added_insts if inst.getName() not in taken_old]
+removed_insts = [entry for entry in removed_insts if entry[0] not in taken_old]
+new_set = {inst.getName() for inst, _ in added_insts}
+print(f"reused {len(reused)} freed gates in place")
+
 # The copied cells keep the drive of the synthesized netlist, which has no buffers yet: one of ECO 1's
 # insert decisions drove 35 loads from a NAND2x1 at 570 ps of slew. The patch's own cells and nets get
 # the flow's electrical repair at the slow corner, with every other instance and net held.
@@ -576,7 +625,7 @@ for inst in block.getInsts():
         held_insts[inst.getName()] = inst.isDoNotTouch()
         inst.setDoNotTouch(True)
 own_nets = set()
-for inst, _ in added_insts:
+for inst, _ in added_insts + [(inst, reason) for inst, reason, _ in reused]:
     for iterm in inst.getITerms():
         if iterm.isOutputSignal() and iterm.getNet() is not None:
             own_nets.add(iterm.getNet().getName())
@@ -686,15 +735,17 @@ with open(args.changes, "w") as changes:
         changes.write(f"added\t{inst.getName()}\t{inst.getMaster().getName()}\t{x / dbu:.3f}\t{y / dbu:.3f}\t{reason}\n")
     for name, master_name, reason in removed_insts:
         changes.write(f"removed\t{name}\t{master_name}\t{reason}\n")
+    for inst, reason, gap in reused:
+        changes.write(f"reused\t{inst.getName()}\t{inst.getMaster().getName()}\t{gap:.2f}\t{reason}\n")
     for name in moved:
         changes.write(f"moved\t{name}\n")
     for name, master_name in fill_removed:
         changes.write(f"fill\t{name}\t{master_name}\tmakes room for a new cell\n")
     for name in nets:
         changes.write(f"net\t{name}\n")
-    changes.write(f"# added {len(added_insts)}, removed {len(removed_insts)}, moved {len(moved)}, "
+    changes.write(f"# added {len(added_insts)}, removed {len(removed_insts)}, reused {len(reused)}, moved {len(moved)}, "
                   f"fill removed {len(fill_removed)}, nets to route {len(nets)}\n")
-print(f"added {len(added_insts)}, removed {len(removed_insts)}, moved {len(moved)}, fill removed {len(fill_removed)}, "
+print(f"added {len(added_insts)}, removed {len(removed_insts)}, reused {len(reused)}, moved {len(moved)}, fill removed {len(fill_removed)}, "
       f"nets to route {len(nets)}")
 
 if moved:

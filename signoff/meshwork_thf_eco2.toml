@@ -8,13 +8,14 @@ synth = "build/eco2/synth/1_synth.v"
 odb = "build/eco2/layout/6_final.odb"
 gds = "build/eco2/layout/6_final.gds"
 
-# The ECO starts from the routed database of the previous revision. Its new cells and flops carry the
-# prefix eco2_; the cells that it removes are the dead gates of the replaced cones.
+# The ECO starts from the routed database of the previous revision. Its new gates carry the prefix
+# eco2_ and its new flops their RTL names. The except list is written by flow/eco_except.py from the
+# patch's change list (make eco-except).
 [frozen]
 start = "build/eco1/layout/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["eco2_*"]
-reason = "the ECO's own cells: new gates placed in free sites beside their logic, new flops on the nearest leaf of their clock gate, and the gates of the replaced cones that the ECO removes"
+reason = "new flops are new sinks of the clock tree and the removed cells are the dead gates of the replaced cones; each is named, so that any other change still fails"
 
 # The specification's bound on each ECO
 [[goal]]
