@@ -430,6 +430,11 @@ tree keeps its structure, with any new flop on an existing leaf.
      - ``build/eco2/layout/6_final.odb``
      - ``build/views/eco2``
 
+Both revisions are signed off on their own configurations (run R5). Against the base they change
+the timing little: setup at SS is +10.5 ps in revision 1 and +12.0 ps in revision 2 (+12.1 ps in the
+base), hold at FF +4.9 and +3.8 ps, and the port registers stay within 23.4 and 23.0 ps of their mean
+arrival. Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
+
 ``make views`` builds the three folders, and each is remade when its database changes. A database
 that is missing is built first, through the flow and the ECO stages. Every folder holds the same set
 of files.

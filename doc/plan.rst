@@ -650,6 +650,9 @@ banks rest on their typical-only SRAM model and are estimates.
    * - ECO reserves at SS
      - G-stage depth gate +162.1 ps (lane 0) and +168.9 ps (lane 1), fill select +336.6 and +376.2 ps
        (R4, ``make eco-paths``)
+   * - ECO revisions
+     - ECO 1 adds 164 instances and reuses 138 freed gates, ECO 2 adds 126 and reuses 60, none
+       moved, against 300; setup at SS +10.5 and +12.0 ps, hold at FF +4.9 and +3.8 ps (R5)
    * - clock tree
      - 224.0 to 321.7 ps at SS with derates (the latest at a bank clock pin), port registers within
        24.5 ps of their mean (R4); 318.8 and 19.0 ps in R3, 430.4 ps and 53.5 ps in R1

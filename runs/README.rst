@@ -109,6 +109,26 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 routing violations; drc passes
      - 69,213
      - 50%
+   * - R5a
+     - revision 1 on the R4 base, patch of c3d0b8b
+     - revision 1 layout and sign-off (SIGNOFF FAIL: equiv, 18 never-written registers undecided)
+     - +11.8
+     - 0
+     - +4.9 ps at FF
+     - 0
+     - 0 routing violations; drc passes
+     - 69,213 + 286 added
+     - 50%
+   * - R5
+     - revisions 1 and 2 on the R4 base, clone of 461a8fc with the patch of c656b74
+     - both revisions' layouts, sign-off and own checks (SIGNOFF PASS each, also with --release)
+     - +10.5 / +12.0
+     - 0
+     - +4.9 / +3.8 ps at FF
+     - 0
+     - 0 routing violations; drc passes
+     - 69,332 / 69,451
+     - 50%
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R4 are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R4 and of both R5 revisions are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

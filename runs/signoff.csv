@@ -15,3 +15,37 @@ meshwork_thf,setup_slack_ns,0.01206
 meshwork_thf,synth_cells,63588
 meshwork_thf,timed_endpoints,58561
 meshwork_thf,wire_length_um,586130
+meshwork_thf_eco1,bench_tile_cycles,128
+meshwork_thf_eco1,bench_workload_end_ns,5284.1
+meshwork_thf_eco1,bench_workload_start_ns,807.7
+meshwork_thf_eco1,cell_area_um2,9585.18
+meshwork_thf_eco1,core_area_um2,26001.2
+meshwork_thf_eco1,die_area_um2,27443.3
+meshwork_thf_eco1,eco_instances,164
+meshwork_thf_eco1,excepted_endpoints,34023
+meshwork_thf_eco1,exceptions,9
+meshwork_thf_eco1,hold_slack_ns,0.004946
+meshwork_thf_eco1,max_delays_ns,10.943
+meshwork_thf_eco1,period_ns,0.943
+meshwork_thf_eco1,power_mw,118.233
+meshwork_thf_eco1,setup_slack_ns,0.010506
+meshwork_thf_eco1,synth_cells,63968
+meshwork_thf_eco1,timed_endpoints,58711
+meshwork_thf_eco1,wire_length_um,588298
+meshwork_thf_eco2,bench_tile_cycles,128
+meshwork_thf_eco2,bench_workload_end_ns,5284.1
+meshwork_thf_eco2,bench_workload_start_ns,807.7
+meshwork_thf_eco2,cell_area_um2,9599.78
+meshwork_thf_eco2,core_area_um2,26001.2
+meshwork_thf_eco2,die_area_um2,27443.3
+meshwork_thf_eco2,eco_instances,126
+meshwork_thf_eco2,excepted_endpoints,34077
+meshwork_thf_eco2,exceptions,9
+meshwork_thf_eco2,hold_slack_ns,0.003809
+meshwork_thf_eco2,max_delays_ns,10.943
+meshwork_thf_eco2,period_ns,0.943
+meshwork_thf_eco2,power_mw,118.259
+meshwork_thf_eco2,setup_slack_ns,0.011988
+meshwork_thf_eco2,synth_cells,63564
+meshwork_thf_eco2,timed_endpoints,58781
+meshwork_thf_eco2,wire_length_um,589806

@@ -14,7 +14,29 @@ gds = "build/eco2/layout/6_final.gds"
 [frozen]
 start = "build/eco1/layout/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco2_*"]
+except = [
+  "cfg.staged_config[37]",
+  "cfg.staged_config[38]",
+  "cfg.staged_config[39]",
+  "in.first_pair_stage[0]",
+  "in.first_pair_stage[1]",
+  "in.header_config[37]",
+  "in.header_config[38]",
+  "in.header_config[39]",
+  "in.lane_fill_confidence[0]",
+  "in.lane_fill_confidence[1]",
+  "in.lane_fill_confidence[2]",
+  "ring.shadow_config[37]",
+  "ring.shadow_config[38]",
+  "ring.shadow_config[39]",
+  "_089721_",
+  "_089773_",
+  "_089768_",
+  "_089799_",
+  "_089796_",
+  "_115436_",
+  "_115536_",
+]
 reason = "new flops are new sinks of the clock tree and the removed cells are the dead gates of the replaced cones; each is named, so that any other change still fails"
 
 # The specification's bound on each ECO

@@ -19,11 +19,12 @@ runs/r4_closure.rst) ends in SIGNOFF PASS at `meshwork_thf`, with 28 checks pass
 applicable, and all six own checks pass. signoff/pending holds no row.
 
 The two functional ECOs are revisions of this routed database: revision 1 carries ECO 1, revision 2
-carries ECO 1 and ECO 2 (doc/interface.rst, Revisions). Their RTL and bench changes are patches in
-eco/, and both revision benches pass (`make signoff-eco-function`). The layout stages are written
-(flow/eco_patch.py, eco/eco.mk); ECO 1's patch on the R4 base adds 281 cells and removes 181, and its
-incremental routing and the revisions' sign-off (signoff/meshwork_thf_eco1.toml and _eco2.toml) have
-not yet completed. **Release 1.0 is not declared**, and the revisions are not signed off.
+carries ECO 1 and ECO 2 (doc/interface.rst, Revisions). Both are **signed off**: built on the R4
+database (run R5, runs/r5_revisions.rst), `signoff/meshwork_thf_eco1.toml` and `_eco2.toml` each end in
+SIGNOFF PASS with 29 checks passing, among them equiv, frozen and the ECO bound, and the six own
+checks pass on each. `signoff run --release` passes on the base and on both revisions. Release 1.0
+is revision 2. The revisions were built from the R4 database in a clone, not by one clean-checkout
+`make signoff` from synthesis to the last revision; that run has not been made.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
@@ -40,6 +41,8 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 | Static IR drop | at most 3% per rail | 1.63% on VDD, 1.57% on VSS (bank currents from their typical-only model: estimate) | R4 |
 | Coverage | 90% of lines and branches | 99.8% and 99.5% | R4 |
 | ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS | R4 |
+| ECO 1 (revision 1) | at most 300 instances added or moved | 164 added (138 freed gates reused in place), 0 moved; setup +10.5 ps at SS, hold +4.9 ps at FF | R5 |
+| ECO 2 (revision 2) | at most 300 instances added or moved | 126 added (60 reused), 0 moved; setup +12.0 ps at SS, hold +3.8 ps at FF | R5 |
 
 ## Layout of the repository
 
@@ -90,8 +93,8 @@ reset synchronizers' structure in the synthesized netlist.
 Other targets: `make bench` (all bench runs locally), `make model` (the Murphi models, outside CI;
 needs Debian's rumur), `make synth`, `make place`, `make cts`, `make route` (through detailed routing),
 `make eco` (through the ECO stage), `make gds`, `make route-report`, `make route-image`, `make
-eco-paths` (setup slack where the ECOs land), `make eco-sources`, `make eco-synth` and `make
-eco-layout` (the revisions), and `make views` (hand-off views of the base and both revisions, see
+eco-paths` (setup slack where the ECOs land), `make eco-sources`, `make eco-synth`, `make
+eco-layout` (the revisions), `make eco-except` (their [frozen] except lists), and `make views` (hand-off views of the base and both revisions, see
 doc/integration.rst). Each stage keeps a stamp of its inputs'
 checksums and settings and runs again only when they change.
 
