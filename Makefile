@@ -40,7 +40,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # each revision's function checks, on its patched copy
-signoff-eco-function: eco-sources
+signoff-eco-function: eco-sources eco-except-placeholder
 	@status=0; \
 	for revision in $(ECO_REVISIONS); do \
 	  signoff run signoff/meshwork_thf_eco$$revision.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco$$revision-function || status=1; \
@@ -50,18 +50,62 @@ signoff-eco-function: eco-sources
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
 
-# The whole sign-off of the base and of both revisions, each followed by the checks of our own on
-# its database; every run goes ahead whatever the one before it gave.
-signoff: gds eco-layout
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	for revision in $(ECO_REVISIONS); do \
-	  signoff run signoff/meshwork_thf_eco$$revision.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco$$revision || status=1; \
-	  $(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(ECO_BUILD)/eco$$revision/layout/6_final.odb \
-	    OWN_CHECKS_BUILD=build/ownchecks/eco$$revision XPROP_SOURCE=$(ECO_BUILD)/eco$$revision/synth/1_synth.v || status=1; \
-	done; \
-	exit $$status
+# The whole sign-off of the base and of both revisions. Each configuration gets its full run, the own
+# checks on its database, and then the release run, which compares the figures with runs/signoff.csv
+# (a run with SIGNOFF_ARGS=--record renews them first). The three chains run side by side under
+# make -j, so that the base's sign-off runs while the revisions' layouts are built; the runs that
+# record go one after another, since they write one file. Every step goes ahead whatever the one
+# before it gave, writes its verdict to build/signoff/status/, and the last step reads them all.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_TARGETS = base $(ECO_REVISIONS:%=eco%)
+signoff_config_base = $(SIGNOFF_CONFIG)
+signoff_config_eco1 = signoff/meshwork_thf_eco1.toml
+signoff_config_eco2 = signoff/meshwork_thf_eco2.toml
+signoff_out_base = full
+signoff_out_eco1 = eco1
+signoff_out_eco2 = eco2
+signoff_own_base =
+signoff_own_eco1 = OWN_CHECK_DB=$(ECO_BUILD)/eco1/layout/6_final.odb OWN_CHECKS_BUILD=build/ownchecks/eco1 XPROP_SOURCE=$(ECO_BUILD)/eco1/synth/1_synth.v
+signoff_own_eco2 = OWN_CHECK_DB=$(ECO_BUILD)/eco2/layout/6_final.odb OWN_CHECKS_BUILD=build/ownchecks/eco2 XPROP_SOURCE=$(ECO_BUILD)/eco2/synth/1_synth.v
+
+# a step's command, its log and its verdict line; the step itself always succeeds
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@if $(2) > $(SIGNOFF_STATUS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	line=$$(grep -E "^(SIGNOFF |own-checks:)" $(SIGNOFF_STATUS)/$(1).log | tail -1); \
+	echo "$$result $(1): $$line" | tee $(SIGNOFF_STATUS)/$(1).txt
+endef
+
+.PHONY: signoff-steps $(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t) signoff-own-$(t) signoff-release-$(t))
+
+signoff-run-base signoff-own-base: gds
+signoff-run-eco1 signoff-own-eco1: eco1-layout
+signoff-run-eco2 signoff-own-eco2: eco2-layout
+signoff-run-eco1: | signoff-run-base
+signoff-run-eco2: | signoff-run-eco1
+
+$(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t)):
+	$(call signoff_step,run-$(@:signoff-run-%=%),signoff run $(signoff_config_$(@:signoff-run-%=%)) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(signoff_out_$(@:signoff-run-%=%)))
+
+$(foreach t,$(SIGNOFF_TARGETS),signoff-own-$(t)):
+	$(call signoff_step,own-$(@:signoff-own-%=%),$(MAKE) --no-print-directory own-checks $(signoff_own_$(@:signoff-own-%=%)))
+
+$(foreach t,$(SIGNOFF_TARGETS),signoff-release-$(t)): signoff-release-%: signoff-run-%
+	$(call signoff_step,release-$*,signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) --release --out build/signoff/$(signoff_out_$*)-release)
+
+signoff-steps: $(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t) signoff-own-$(t) signoff-release-$(t))
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
+	@echo "== sign-off of the base and the revisions"
+	@failed=0; for t in $(SIGNOFF_TARGETS); do for step in run own release; do \
+	  if [ -f $(SIGNOFF_STATUS)/$$step-$$t.txt ]; then cat $(SIGNOFF_STATUS)/$$step-$$t.txt; \
+	  else echo "FAIL $$step-$$t: did not run"; failed=$$((failed + 1)); continue; fi; \
+	  grep -q "^PASS" $(SIGNOFF_STATUS)/$$step-$$t.txt || failed=$$((failed + 1)); \
+	done; done; \
+	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
 # hand-off views of the base and of revisions 1 and 2 (flow/views.mk)
 views: views-base views-eco1 views-eco2

@@ -79,7 +79,7 @@ $(ECO_BUILD)/eco2/synth/keep_words.txt: $(ECO_START_NETLIST_2) flow/eco_keep_wor
 	python3 flow/eco_keep_words.py $< $@
 
 $(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/synth/1_synth.stamp): $(ECO_BUILD)/eco%/synth/1_synth.stamp: $(ECO_BUILD)/eco%/src/design.json $(ECO_BUILD)/eco%/synth/keep_words.txt eco-force
-	$(call eco_stamp,$(ECO_BUILD)/eco$*/src/rtl/*.sv $(ECO_BUILD)/eco$*/synth/keep_words.txt flow/synth.tcl,$(FLOW_VT) $(ABC_DELAY_PS))
+	$(call eco_stamp,$(ECO_BUILD)/eco$*/src/rtl/*.sv $(ECO_BUILD)/eco$*/synth/keep_words.txt flow/synth.tcl flow/net_order.py,$(FLOW_VT) $(ABC_DELAY_PS))
 
 $(ECO_NETLISTS): $(ECO_BUILD)/eco%/synth/1_synth.v: $(ECO_BUILD)/eco%/synth/1_synth.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
@@ -172,7 +172,12 @@ $(ECO_BUILD)/eco$(1)/layout/6_final.gds: $(ECO_BUILD)/eco$(1)/layout/6_final.odb
 	@if grep -E "ERROR|WARN.*via" $$(@D)/logs/6_4_gds.log; then echo "GDS merge reported errors"; exit 1; fi
 	mv $$(@D)/6_final.new.gds $$@
 
-eco$(1)-layout: $(ECO_BUILD)/eco$(1)/layout/6_final.gds
+# the [frozen] except list that the revision's configuration includes, from the patch's change list;
+# written on every run, so that it always follows the change list that is there
+$(ECO_BUILD)/eco$(1)/layout/frozen_except.toml: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb flow/eco_except.py eco-force
+	python3 flow/eco_except.py --changes $$(@D)/6_0_patch_changes.txt --output $$@
+
+eco$(1)-layout: $(ECO_BUILD)/eco$(1)/layout/6_final.gds $(ECO_BUILD)/eco$(1)/layout/frozen_except.toml
 	@grep -E "^# eco" $(ECO_BUILD)/eco$(1)/layout/6_0_patch_changes.txt
 endef
 
@@ -180,10 +185,13 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout_rules,$(revision)))
 
 eco-layout: $(ECO_REVISIONS:%=eco%-layout)
 
-# the [frozen] except list of each revision's sign-off configuration, from its patch's change list
-.PHONY: eco-except
-eco-except: $(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/layout/6_0_patch.odb)
+# the [frozen] except lists of the revisions, from their patches' change lists
+.PHONY: eco-except eco-except-placeholder
+eco-except: $(ECO_REVISIONS:%=$(ECO_BUILD)/eco%/layout/frozen_except.toml)
+
+# Runs without a layout (CI's lock, design and bench checks of each revision) still read the
+# configuration, which includes the list: an empty one is written where none is built yet.
+eco-except-placeholder:
 	@for revision in $(ECO_REVISIONS); do \
-	  python3 flow/eco_except.py --changes $(ECO_BUILD)/eco$$revision/layout/6_0_patch_changes.txt \
-	    --config signoff/meshwork_thf_eco$$revision.toml || exit 1; \
+	  python3 flow/eco_except.py --placeholder --output $(ECO_BUILD)/eco$$revision/layout/frozen_except.toml || exit 1; \
 	done

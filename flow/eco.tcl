@@ -60,25 +60,46 @@ proc slvt_twin {cell} {
 }
 
 # Setup: every LVT cell on a path below the margin takes its twin, round by round, worst paths first,
-# up to ECO_SETUP_ITERATIONS cells.
+# up to ECO_SETUP_ITERATIONS cells. Each round first reads the names of the paths' cells, in path order
+# and each once, and only then swaps: a swap updates the timing graph, which frees the path ends that
+# find_timing_paths returned, so that no pin or path handle is read after the round's first swap.
 set margin [expr {$::env(SETUP_MARGIN_PS)}]
 set swapped_setup 0
 for {set round 0} {$round < 20} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   if {$ends eq {}} break
-  set swapped 0
+  set path_count [llength $ends]
+  set names {}
+  set seen [dict create]
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} continue
-      set twin [slvt_twin $cell]
-      if {$twin eq ""} continue
-      if {$swapped_setup + $swapped >= $::env(ECO_SETUP_ITERATIONS)} break
-      replace_cell $cell $twin
-      incr swapped
+      if {[llength $cell] != 1} {
+        puts "ECO: pin [get_full_name $pin] of a path below the margin belongs to [llength $cell] cells: $cell"
+        exit 1
+      }
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend names $name
     }
   }
-  puts [format "ECO: round %d, %d paths below %.1f ps, %d cells swapped" $round [llength $ends] $margin $swapped]
+  unset ends
+  set swapped 0
+  foreach name $names {
+    if {$swapped_setup + $swapped >= $::env(ECO_SETUP_ITERATIONS)} break
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || [sta::sta_to_db_inst $cell] eq "NULL"} {
+      puts "ECO: cell $name of a path below the margin is not an instance of the database"
+      exit 1
+    }
+    set twin [slvt_twin $cell]
+    if {$twin eq ""} continue
+    replace_cell $cell $twin
+    incr swapped
+  }
+  puts [format "ECO: round %d, %d paths below %.1f ps, %d cells swapped" $round $path_count $margin $swapped]
   incr swapped_setup $swapped
   if {$swapped == 0} break
 }

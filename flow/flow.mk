@@ -115,7 +115,7 @@ $(FLOW_BUILD)/1_synth.sdc: $(FLOW_BUILD)/$(FLOW_DESIGN).func.sdc
 
 # 1 synthesis
 $(FLOW_BUILD)/1_synth.stamp: flow-force
-	$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl,$(FLOW_VT) $(ABC_DELAY_PS) $(FLOW_RTL))
+	$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl flow/net_order.py,$(FLOW_VT) $(ABC_DELAY_PS) $(FLOW_RTL))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
 	$(FLOW_ENV) $(YOSYS) -c flow/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }

@@ -100,3 +100,6 @@ tee -o $::env(FLOW_BUILD)/reports/synth_stat.txt stat {*}$liberty_args -liberty 
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $::env(FLOW_BUILD)/1_synth.v
+# Internal nets are numbered anew by their first use, since Yosys's numbering changes from run to run
+# while the cells and their connections do not (flow/net_order.py)
+exec python3 flow/net_order.py $::env(FLOW_BUILD)/1_synth.v >@ stdout

@@ -1,5 +1,5 @@
 # Meshwork-THF sign-off configuration: revision 1, ECO 1 on the routed base
-include = "signoff/meshwork_thf.limits.toml"
+include = ["signoff/meshwork_thf.limits.toml", "build/eco1/layout/frozen_except.toml"]
 design = "eco/eco1/design.json"
 patience = 4
 
@@ -9,88 +9,12 @@ odb = "build/eco1/layout/6_final.odb"
 gds = "build/eco1/layout/6_final.gds"
 
 # The ECO starts from the routed database of the previous revision. Its new gates carry the prefix
-# eco1_ and its new flops their RTL names. The except list is written by flow/eco_except.py from the
-# patch's change list (make eco-except).
+# eco1_ and its new flops their RTL names. The except list is not kept here: instance names are the
+# build's, so flow/eco_except.py writes it at build time from the patch's own change list (new flops
+# and removed gates) into build/eco1/layout/frozen_except.toml, which this configuration includes.
 [frozen]
 start = "build/meshwork_thf/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "lanes[0].update.g_insert_margin[10]",
-  "lanes[0].update.g_insert_margin[11]",
-  "lanes[0].update.g_insert_margin[12]",
-  "lanes[0].update.g_insert_margin[13]",
-  "lanes[0].update.g_insert_margin[14]",
-  "lanes[0].update.g_insert_margin[15]",
-  "lanes[0].update.g_insert_margin[16]",
-  "lanes[0].update.g_insert_margin[2]",
-  "lanes[0].update.g_insert_margin[3]",
-  "lanes[0].update.g_insert_margin[4]",
-  "lanes[0].update.g_insert_margin[5]",
-  "lanes[0].update.g_insert_margin[6]",
-  "lanes[0].update.g_insert_margin[7]",
-  "lanes[0].update.g_insert_margin[8]",
-  "lanes[0].update.g_insert_margin[9]",
-  "lanes[1].update.g_insert_margin[10]",
-  "lanes[1].update.g_insert_margin[11]",
-  "lanes[1].update.g_insert_margin[12]",
-  "lanes[1].update.g_insert_margin[13]",
-  "lanes[1].update.g_insert_margin[14]",
-  "lanes[1].update.g_insert_margin[15]",
-  "lanes[1].update.g_insert_margin[16]",
-  "lanes[1].update.g_insert_margin[2]",
-  "lanes[1].update.g_insert_margin[3]",
-  "lanes[1].update.g_insert_margin[4]",
-  "lanes[1].update.g_insert_margin[5]",
-  "lanes[1].update.g_insert_margin[6]",
-  "lanes[1].update.g_insert_margin[7]",
-  "lanes[1].update.g_insert_margin[8]",
-  "lanes[1].update.g_insert_margin[9]",
-  "_071062_",
-  "_074854_",
-  "_074472_",
-  "_074527_",
-  "_074526_",
-  "_073903_",
-  "_074139_",
-  "_075951_",
-  "_075950_",
-  "_114751_",
-  "_071045_",
-  "_075611_",
-  "_075819_",
-  "_075818_",
-  "_073684_",
-  "_075012_",
-  "place7982",
-  "_076274_",
-  "place8082",
-  "_071032_",
-  "_070999_",
-  "_070992_",
-  "_070967_",
-  "_070966_",
-  "_070927_",
-  "_070894_",
-  "_071463_",
-  "_070524_",
-  "_071071_",
-  "_071435_",
-  "place8137",
-  "_076379_",
-  "_071666_",
-  "_071665_",
-  "_067658_",
-  "_067657_",
-  "_115541_",
-  "_067582_",
-  "_067579_",
-  "_067568_",
-  "_067492_",
-  "_067441_",
-  "_067485_",
-  "_067465_",
-  "_067462_",
-]
 reason = "new flops are new sinks of the clock tree and the removed cells are the dead gates of the replaced cones; each is named, so that any other change still fails"
 
 # The specification's bound on each ECO

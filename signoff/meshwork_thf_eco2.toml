@@ -1,5 +1,5 @@
 # Meshwork-THF sign-off configuration: revision 2, ECO 2 on the routed revision 1
-include = "signoff/meshwork_thf.limits.toml"
+include = ["signoff/meshwork_thf.limits.toml", "build/eco2/layout/frozen_except.toml"]
 design = "eco/eco2/design.json"
 patience = 4
 
@@ -9,34 +9,12 @@ odb = "build/eco2/layout/6_final.odb"
 gds = "build/eco2/layout/6_final.gds"
 
 # The ECO starts from the routed database of the previous revision. Its new gates carry the prefix
-# eco2_ and its new flops their RTL names. The except list is written by flow/eco_except.py from the
-# patch's change list (make eco-except).
+# eco2_ and its new flops their RTL names. The except list is not kept here: instance names are the
+# build's, so flow/eco_except.py writes it at build time from the patch's own change list (new flops
+# and removed gates) into build/eco2/layout/frozen_except.toml, which this configuration includes.
 [frozen]
 start = "build/eco1/layout/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "cfg.staged_config[37]",
-  "cfg.staged_config[38]",
-  "cfg.staged_config[39]",
-  "in.first_pair_stage[0]",
-  "in.first_pair_stage[1]",
-  "in.header_config[37]",
-  "in.header_config[38]",
-  "in.header_config[39]",
-  "in.lane_fill_confidence[0]",
-  "in.lane_fill_confidence[1]",
-  "in.lane_fill_confidence[2]",
-  "ring.shadow_config[37]",
-  "ring.shadow_config[38]",
-  "ring.shadow_config[39]",
-  "_089721_",
-  "_089773_",
-  "_089768_",
-  "_089799_",
-  "_089796_",
-  "_115436_",
-  "_115536_",
-]
 reason = "new flops are new sinks of the clock tree and the removed cells are the dead gates of the replaced cones; each is named, so that any other change still fails"
 
 # The specification's bound on each ECO
