@@ -13,7 +13,7 @@ SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci model model-unit signoff-function signoff-eco-function signoff-early signoff views
+.PHONY: all ci model model-unit signoff-function signoff-eco-function signoff-compact-lock signoff-early signoff views
 
 all: place
 
@@ -46,6 +46,10 @@ signoff-eco-function: eco-sources eco-except-placeholder
 	  signoff run signoff/meshwork_thf_eco$$revision.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco$$revision-function || status=1; \
 	done; \
 	exit $$status
+
+# the compact derivative's lock check: its configuration includes its own locked limits
+signoff-compact-lock:
+	signoff run signoff/meshwork_thf_compact.toml -j $(SIGNOFF_THREADS) --only lock --out build/signoff/compact-lock
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
@@ -111,7 +115,7 @@ signoff:
 views: views-base views-eco1 views-eco2
 
 # every CI step runs, and the last line counts them
-CI_STEPS := model-unit signoff-function signoff-eco-function gpl signoff-early check-floorplan-bad
+CI_STEPS := model-unit signoff-function signoff-eco-function signoff-compact-lock check-outline check-outline-bad gpl signoff-early check-floorplan-bad
 
 ci:
 	@passed=0; failed=0; \

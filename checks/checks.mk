@@ -21,6 +21,12 @@ STARTING_UTILIZATION_PCT := 46
 UTILIZATION_TOLERANCE_PCT := 1
 OUTLINE_ASPECT := 1.5
 PLANNED_INSTANCES := 70000
+# The compact derivative has its own outline in place of the specification's 46% (doc/plan.rst,
+# Compact derivative); every other target stays.
+ifeq ($(FLOW_VARIANT),compact)
+STARTING_UTILIZATION_PCT := 63
+OWN_CHECKS_BUILD := build/ownchecks/compact
+endif
 
 OWN_CHECKS := scan-shift xprop-reset clock-insertion slvt-share starting-utilization instance-count
 OWN_PYTHON = $(FLOW_ENV) $(OPENROAD) -python -exit -threads $(OWN_CHECKS_THREADS)

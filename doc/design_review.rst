@@ -151,3 +151,55 @@ check that covers each one.
      - The interface states that ``rst_n`` also resets the warper's output stage and the interleaver's
        input, so the first beat accepted after a core reset is beat 0 of a tile.
      - ``test=reset_core``, mid-tile phase with beat 57 offered and two whole tiles checked afterwards
+
+Compact derivative
+------------------
+
+A reading of the plan's compact derivative (a 3:2 die of at most 20,582.5 um², revision 2's function)
+against the base's measured figures raised four more items. The table gives the check or run that
+covers each; the runs are those of the derivative's trials (runs/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative starts at about 63% utilization, so the specification's 46% rule, which the own
+       checks and the CI floorplan check apply, would fail it, and relaxing those checks would let the
+       base drift too.
+     - serious
+     - The 46% rule and its outline stay with the base and both revisions. The derivative has its own
+       outline in their place (doc/plan.rst, Compact derivative), and each check takes that figure for
+       the derivative's configuration only (``FLOW_VARIANT=compact``).
+     - ``make check-outline`` in CI (base at 46% and its fixed outline, the derivative at 63% and at
+       most 20,582.5 um²), seen failing on the base's settings at 50%
+       (``tests/cases/bad_outline/base.env``); the own check ``starting_utilization`` on each
+       configuration's scan netlist
+   * - D2
+     - The locked die-area goal has only a maximum, so a 190 x 108 um die (1.76:1) would pass it.
+     - minor
+     - The derivative's outline check holds it to 3:2 within 1%, and its outline is fixed in the plan.
+     - ``make check-outline-bad``, which fails on the derivative's settings with a 190.026 x 108.000 um
+       die (``tests/cases/bad_outline/compact.env``); the own check ``starting_utilization`` (3:2) on
+       its database, and its damaged-outline run in ``make own-checks-bad FLOW_VARIANT=compact``
+   * - D3
+     - The base's worst drop was a clock buffer in a bank channel, which has no M7 or M9 strap; neither
+       the clock buffers nor the hold cells exist at global placement, so an IR check there misses them.
+     - minor
+     - IR is estimated on the clock-tree database after hold repair, with the clock nets at their own
+       full activity, and detailed routing starts only below 2.5% on each rail.
+     - ``make ir-report FLOW_VARIANT=compact REPORT_STAGE=4_cts`` (flow/report_ir.tcl) in each trial's
+       record; sign-off's ir check on the routed derivative
+   * - D4
+     - The area is lost under the band (about a third of its room), not in the channels or the link
+       strip; a density target from the average would leave the region under the band over-full.
+     - minor
+     - The placement density is set from the region under the band, the strip is judged by its own
+       density, and each bank channel stays at most 9.7 um wide.
+     - ``make region-report`` (flow/report_regions.py) in each trial's record, and the band and
+       channel checks of ``make check-outline``

@@ -667,3 +667,34 @@ banks rest on their typical-only SRAM model and are estimates.
      - WNS -30.0 ps, TNS -0.32 ns, worst on the link ports; every lane register keeps at least 185.8 ps, the G stage's insert decision being the worst (P2)
    * - throughput
      - 128.00 cycles a tile in the workload run of the bench
+
+Compact derivative
+------------------
+
+``meshwork_thf_compact`` is the same block for the next stepping on a die a quarter smaller: revision
+2's function (ECO 1 and ECO 2 in its RTL, taken from the patched copy ``build/eco2/src`` that make
+writes), synthesized, placed and routed afresh with the base's scripts (``FLOW_VARIANT=compact``,
+build folder ``build/meshwork_thf_compact``, configuration ``signoff/meshwork_thf_compact.toml``).
+Every target of the specification stays, apart from the outline.
+
+The specification's 3:2 outline from 46% starting utilization belongs to the base and its two
+revisions, which keep it. The derivative has its own outline in its place:
+
+- The bound is three quarters of the base's die, 0.75 x 27,443.3 = 20,582.5 um², at 3:2.
+- Inside the base's 2.16 um margin, on whole rows (0.27 um) and sites (0.054 um), the largest die
+  under the bound within 1% of 3:2 has 418 rows and 3,172 sites: die **175.608 x 117.180 um**
+  (20,577.7 um², ratio 1.4986), core 171.288 x 112.860 um (19,331.6 um²).
+- The scan netlist of revision 2's RTL and the banks take 8,820.6 + 3,370.8 = 12,191.4 um², so the
+  starting utilization is **63.06%** (trial C1, ``2_0_die_size.log``). The own check
+  ``starting_utilization`` and ``make check-outline`` hold the derivative to 63% and 3:2, and the
+  base still to 46% and its fixed outline.
+- The bank band keeps its six facing pairs at the 26.88 um pair pitch with 8.0 um channels: with the
+  halos it takes 161.3 of the core's 171.3 um. Wider channels fit only up to about 9.7 um.
+
+The area is lost under the band. On the base's placement (R6's clone, ``make region-report``) the
+regions hold: under the band 16,426 um² free at 43.9% standard-cell density, beside it 1,333 um² at
+40.7%, the link strip 2,474 um² at 39.3% and the bank channels 1,253 um² at 22.5%. The placement
+density of the derivative is set from the region under the band, where its padded cells fill about
+71% of the free area, and each trial's record gives the density of every region, its congestion map,
+placed and post-tree timing, the hold repair count and OpenROAD's IR estimate on the clock-tree
+database after hold repair (runs/README.rst).

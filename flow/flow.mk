@@ -2,8 +2,20 @@
 # Every stage reruns only when the content of its inputs or settings changes.
 
 FLOW_DESIGN ?= meshwork_thf
+# FLOW_VARIANT=compact builds the compact derivative meshwork_thf_compact with the same scripts: revision
+# 2's RTL (the patched copy that eco/eco.mk writes) on its own outline, in its own build folder. Its
+# settings sit below the base's, stage by stage, and differ only where the outline asks for it.
+FLOW_VARIANT ?=
+ifeq ($(FLOW_VARIANT),compact)
+FLOW_BUILD := build/$(FLOW_DESIGN)_compact
+FLOW_RTL := $(patsubst rtl/%,build/eco2/src/rtl/%,rtl/thf_pkg.sv $(filter-out rtl/thf_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FLOW_RTL_SOURCE := build/eco2/src/design.json
+else ifneq ($(FLOW_VARIANT),)
+$(error FLOW_VARIANT is empty (the base) or compact, not $(FLOW_VARIANT))
+endif
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_RTL ?= rtl/thf_pkg.sv $(filter-out rtl/thf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_RTL_SOURCE ?=
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -29,6 +41,12 @@ MACRO_CHANNEL_UM ?= 8.0
 MACRO_PAIR_GAP_UM ?= 2.16
 LINK_STRIP_UM ?= 13.5
 CHANNEL_MOUTH_UM ?= 3.0
+# The compact derivative: a 3:2 die of at most three quarters of the base's 27,443.3 um2, the largest
+# whole number of rows and sites inside the margin (doc/plan.rst, Compact derivative)
+ifeq ($(FLOW_VARIANT),compact)
+CORE_UTILIZATION := 63
+DIE_OUTLINE_UM := 175.608 117.180
+endif
 
 # placement and scan
 PLACE_DENSITY ?= 0.55
@@ -37,6 +55,11 @@ SCAN_CHAINS_CLK ?= 8
 SCAN_COLUMN_UM ?= 5.4
 PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
+# The compact derivative's placement density is set from the region under the band, where its logic
+# gathers: the padded cells fill about 71% of the free area on average there.
+ifeq ($(FLOW_VARIANT),compact)
+PLACE_DENSITY := 0.78
+endif
 
 # routing layers of the kit, capped at M7 for signals
 MIN_ROUTING_LAYER ?= M2
@@ -114,7 +137,7 @@ $(FLOW_BUILD)/1_synth.sdc: $(FLOW_BUILD)/$(FLOW_DESIGN).func.sdc
 	cp $< $@
 
 # 1 synthesis
-$(FLOW_BUILD)/1_synth.stamp: flow-force
+$(FLOW_BUILD)/1_synth.stamp: $(FLOW_RTL_SOURCE) flow-force
 	$(call flow_stamp,$(FLOW_RTL) flow/synth.tcl flow/net_order.py,$(FLOW_VT) $(ABC_DELAY_PS) $(FLOW_RTL))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
@@ -331,3 +354,59 @@ route-image: $(FLOW_BUILD)/6_final.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# clock arrival at the port registers and at every clock pin, a session for each corner, on a routed
+# database and the sign-off run's parasitics (flow/report_clock_arrival.tcl)
+CLOCK_ARRIVAL_DB ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_ARRIVAL_SPEF_DIR ?= build/signoff/full/parasitics
+CLOCK_ARRIVAL_OUT ?= $(FLOW_BUILD)/reports/clock_arrival.txt
+
+.PHONY: clock-arrival
+clock-arrival:
+	@mkdir -p $(dir $(CLOCK_ARRIVAL_OUT)) $(FLOW_LOGS)
+	@rm -f $(CLOCK_ARRIVAL_OUT).new
+	@for corner in SS TT FF; do \
+	  $(FLOW_ENV) REPORT_CORNER=$$corner REPORT_DB=$(CLOCK_ARRIVAL_DB) REPORT_SDC=$(FLOW_BUILD)/1_synth.sdc \
+	    REPORT_SPEF=$(CLOCK_ARRIVAL_SPEF_DIR)/$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_clock_arrival.tcl > $(FLOW_LOGS)/clock_arrival_$$corner.log 2>&1 \
+	    || { tail $(FLOW_LOGS)/clock_arrival_$$corner.log; exit 1; }; \
+	  grep "^clock " $(FLOW_LOGS)/clock_arrival_$$corner.log >> $(CLOCK_ARRIVAL_OUT).new; \
+	done
+	@echo "# $(CLOCK_ARRIVAL_DB), parasitics $(CLOCK_ARRIVAL_SPEF_DIR)" | cat - $(CLOCK_ARRIVAL_OUT).new > $(CLOCK_ARRIVAL_OUT)
+	@rm -f $(CLOCK_ARRIVAL_OUT).new
+	@cat $(CLOCK_ARRIVAL_OUT)
+
+# the trial's figures on a placed or clock-tree database: density of each floorplan region and
+# OpenROAD's IR estimate (flow/report_regions.py, flow/report_ir.tcl); REPORT_STAGE names the database
+REPORT_STAGE ?= 4_cts
+.PHONY: region-report ir-report
+region-report:
+	$(FLOW_PYTHON) flow/report_regions.py $(FLOW_BUILD)/$(REPORT_STAGE).odb > $(FLOW_LOGS)/regions_$(REPORT_STAGE).log 2>&1 || { tail $(FLOW_LOGS)/regions_$(REPORT_STAGE).log; exit 1; }
+	@grep "^region" $(FLOW_LOGS)/regions_$(REPORT_STAGE).log
+
+ir-report:
+	$(FLOW_ENV) REPORT_DB=$(FLOW_BUILD)/$(REPORT_STAGE).odb REPORT_SDC=$(FLOW_BUILD)/1_synth.sdc \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_ir.tcl > $(FLOW_LOGS)/ir_$(REPORT_STAGE).log 2>&1 || { tail $(FLOW_LOGS)/ir_$(REPORT_STAGE).log; exit 1; }
+	@grep -E "^(Total|#####|Worst IR|Percentage|Average IR|Supply)" $(FLOW_LOGS)/ir_$(REPORT_STAGE).log
+
+# the floorplan settings of the base and of the compact derivative against their outline targets, and
+# the same check on a damaged copy of each, which must fail (tests/cases/bad_outline)
+.PHONY: check-outline check-outline-one check-outline-bad
+check-outline:
+	@$(MAKE) --no-print-directory check-outline-one FLOW_VARIANT=
+	@$(MAKE) --no-print-directory check-outline-one FLOW_VARIANT=compact
+
+check-outline-one:
+	env $(PLACE_SETTINGS) FLOW_VARIANT=$(FLOW_VARIANT) python3 flow/check_outline.py
+
+check-outline-bad:
+	@while read -r variant topic; do \
+	  case_variant=$$variant; [ $$variant = base ] && case_variant=; \
+	  overrides=$$(grep -v '^#' tests/cases/bad_outline/$$variant.env | tr '\n' ' '); \
+	  if eval $(MAKE) --no-print-directory check-outline-one FLOW_VARIANT=$$case_variant $$overrides > build/check_outline_bad_$$variant.log 2>&1; then \
+	    echo "check_outline passed the damaged $$variant settings"; exit 1; \
+	  fi; \
+	  grep -E "^(MISS|check_outline)" build/check_outline_bad_$$variant.log; \
+	  grep -q "^MISS $$topic:" build/check_outline_bad_$$variant.log || { echo "check_outline did not report: $$variant $$topic"; exit 1; }; \
+	done < tests/cases/bad_outline/expected_misses
+	@echo "check_outline failed on each damaged configuration, as it must"

@@ -1,0 +1,123 @@
+# Clock arrival at the port registers and over every register and bank clock pin, at one corner
+# (REPORT_CORNER: SS, TT or FF), on the routed database and the sign-off run's parasitics of that
+# corner. One corner is loaded in each session, so that no delay of another corner leaks in.
+#
+# A port register of a port group is a flop that an input port of the group reaches with no register
+# between, or that reaches an output port of the group with none between. Arrivals are the late
+# (max) arrivals of the clock's rising edge at the flops' clock pins, with the constraints' derates.
+set corner $::env(REPORT_CORNER)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+if {$corner ni {SS TT FF}} {
+  puts "clock arrival: unknown corner $corner"
+  exit 1
+}
+foreach vt $::env(LAYOUT_VT) {
+  foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+# the banks have only a typical view, read at every corner
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach file [list $::env(REPORT_DB) $::env(REPORT_SDC) $::env(REPORT_SPEF)] {
+  if {![file exists $file]} {
+    puts "clock arrival: no file $file"
+    exit 1
+  }
+}
+read_db $::env(REPORT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(REPORT_SPEF)
+
+# the clock pin of the flop that owns a pin, or "" for anything else
+proc flop_clock_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || [llength $cell] != 1} { return "" }
+  set ref [get_property $cell ref_name]
+  if {![string match {DFF*} $ref] && ![string match {SDF*} $ref]} { return "" }
+  return [get_pins -quiet [get_full_name $cell]/CLK]
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+    puts "clock arrival: no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  return $value
+}
+
+# port registers of the ports that match the patterns, on one clock
+proc port_registers {patterns clock} {
+  set pins [dict create]
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set found [all_fanout -from $port -endpoints_only -flat]
+      } else {
+        set found [all_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $found {
+        set clock_pin [flop_clock_pin $pin]
+        if {$clock_pin eq ""} continue
+        if {[lsearch -exact [get_full_name [get_clocks -quiet -of_objects $clock_pin]] $clock] < 0} continue
+        dict set pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc summary {label pins} {
+  set count [dict size $pins]
+  if {$count == 0} {
+    puts "clock arrival: no port register for $label"
+    exit 1
+  }
+  set sum 0.0
+  set values {}
+  dict for {name pin} $pins {
+    set value [arrival $pin]
+    set sum [expr {$sum + $value}]
+    lappend values $value
+  }
+  set mean [expr {$sum / $count}]
+  set spread 0.0
+  foreach value $values {
+    set spread [expr {max($spread, abs($value - $mean))}]
+  }
+  puts [format "clock %s %s: mean %.1f ps, largest distance from the mean %.1f ps, %d port registers" \
+    $::corner $label $mean $spread $count]
+}
+
+set pixel [port_registers {s_axis_* m_axis_*} clk]
+set link [port_registers {rf_* wb_*} clk]
+set all [dict merge $pixel $link]
+set ring [port_registers {ring_*} ring_clk]
+summary "clk pixel (s_axis, m_axis)" $pixel
+summary "clk link (rf, wb)" $link
+summary "clk pixel and link ports" $all
+summary "ring_clk ring ports" $ring
+
+# every register and bank clock pin of each clock
+foreach clock {clk ring_clk} {
+  set low ""
+  set high ""
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set value [arrival $pin]
+    incr count
+    if {$low eq "" || $value < $low} { set low $value; set low_pin [get_full_name $pin] }
+    if {$high eq "" || $value > $high} { set high $value; set high_pin [get_full_name $pin] }
+  }
+  if {$count == 0} {
+    puts "clock arrival: no register clock pin on $clock"
+    exit 1
+  }
+  puts [format "clock %s %s every clock pin: earliest %.1f ps at %s, latest %.1f ps at %s, %d pins" \
+    $corner $clock $low $low_pin $high $high_pin $count]
+}
