@@ -21,7 +21,9 @@ foreach vt $::env(LAYOUT_VT) {
 }
 # the banks have only a typical view, read at every corner
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-foreach file [list $::env(REPORT_DB) $::env(REPORT_SDC) $::env(REPORT_SPEF)] {
+# REPORT_SPEF empty: the placement estimate, for a database before routing
+set spef $::env(REPORT_SPEF)
+foreach file [concat [list $::env(REPORT_DB) $::env(REPORT_SDC)] [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file exists $file]} {
     puts "clock arrival: no file $file"
     exit 1
@@ -31,7 +33,15 @@ read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(REPORT_SPEF)
+if {$spef eq ""} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock arrival: parasitics from the placement estimate"
+} else {
+  read_spef $spef
+  puts "clock arrival: parasitics from $spef"
+}
 
 # the clock pin of the flop that owns a pin, or "" for anything else
 proc flop_clock_pin {pin} {
@@ -51,23 +61,33 @@ proc arrival {pin} {
   return $value
 }
 
-# port registers of the ports that match the patterns, on one clock
+# port registers of the ports that match the patterns, on one clock: the endpoints of the timed
+# paths from the inputs, and the startpoints of up to 64 paths to each output
 proc port_registers {patterns clock} {
   set pins [dict create]
+  set inputs {}
+  set outputs {}
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
-      if {[get_property $port direction] eq "input"} {
-        set found [all_fanout -from $port -endpoints_only -flat]
-      } else {
-        set found [all_fanin -to $port -startpoints_only -flat]
-      }
-      foreach pin $found {
-        set clock_pin [flop_clock_pin $pin]
-        if {$clock_pin eq ""} continue
-        if {[lsearch -exact [get_full_name [get_clocks -quiet -of_objects $clock_pin]] $clock] < 0} continue
-        dict set pins [get_full_name $clock_pin] $clock_pin
-      }
+      if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
     }
+  }
+  set found {}
+  if {$inputs ne {}} {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend found [get_property $path endpoint]
+    }
+  }
+  if {$outputs ne {}} {
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      lappend found [get_property $path startpoint]
+    }
+  }
+  foreach pin $found {
+    set clock_pin [flop_clock_pin $pin]
+    if {$clock_pin eq ""} continue
+    if {![dict exists $::clock_pins($clock) [get_full_name $clock_pin]]} continue
+    dict set pins [get_full_name $clock_pin] $clock_pin
   }
   return $pins
 }
@@ -94,6 +114,14 @@ proc summary {label pins} {
     $::corner $label $mean $spread $count]
 }
 
+# the register and bank clock pins of each clock
+foreach clock {clk ring_clk} {
+  set ::clock_pins($clock) [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set ::clock_pins($clock) [get_full_name $pin] $pin
+  }
+}
+
 set pixel [port_registers {s_axis_* m_axis_*} clk]
 set link [port_registers {rf_* wb_*} clk]
 set all [dict merge $pixel $link]
@@ -108,7 +136,7 @@ foreach clock {clk ring_clk} {
   set low ""
   set high ""
   set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  dict for {name pin} $::clock_pins($clock) {
     set value [arrival $pin]
     incr count
     if {$low eq "" || $value < $low} { set low $value; set low_pin [get_full_name $pin] }
