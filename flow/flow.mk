@@ -43,9 +43,15 @@ LINK_STRIP_UM ?= 13.5
 CHANNEL_MOUTH_UM ?= 3.0
 # The compact derivative: a 3:2 die of at most three quarters of the base's 27,443.3 um2, the largest
 # whole number of rows and sites inside the margin (doc/plan.rst, Compact derivative)
+# power grid above M6: the base's straps over the banks only; the compact derivative adds a pair over
+# each bank channel and at the core edges that lie far from a strap (trial C1's IR estimate)
+PDN_CHANNEL_STRAPS ?= 0
+PDN_EDGE_STRAP_UM ?= 0
 ifeq ($(FLOW_VARIANT),compact)
 CORE_UTILIZATION := 63
 DIE_OUTLINE_UM := 175.608 117.180
+PDN_CHANNEL_STRAPS := 1
+PDN_EDGE_STRAP_UM := 6
 endif
 
 # placement and scan
@@ -97,6 +103,7 @@ PLACE_SETTINGS = DESIGN_NAME=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$
   CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) CORE_MARGIN_UM=$(CORE_MARGIN_UM) DIE_OUTLINE_UM='$(DIE_OUTLINE_UM)' \
   BANK_MACRO=$(BANK_MACRO) MACRO_HALO_UM=$(MACRO_HALO_UM) MACRO_CHANNEL_UM=$(MACRO_CHANNEL_UM) \
   MACRO_PAIR_GAP_UM=$(MACRO_PAIR_GAP_UM) LINK_STRIP_UM=$(LINK_STRIP_UM) CHANNEL_MOUTH_UM=$(CHANNEL_MOUTH_UM) \
+  PDN_CHANNEL_STRAPS=$(PDN_CHANNEL_STRAPS) PDN_EDGE_STRAP_UM=$(PDN_EDGE_STRAP_UM) \
   PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS_CLK=$(SCAN_CHAINS_CLK) SCAN_COLUMN_UM=$(SCAN_COLUMN_UM) PORT_BUFFER=$(PORT_BUFFER) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER)
@@ -386,8 +393,10 @@ region-report:
 
 ir-report:
 	$(FLOW_ENV) REPORT_DB=$(FLOW_BUILD)/$(REPORT_STAGE).odb REPORT_SDC=$(FLOW_BUILD)/1_synth.sdc \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_ir.tcl > $(FLOW_LOGS)/ir_$(REPORT_STAGE).log 2>&1 || { tail $(FLOW_LOGS)/ir_$(REPORT_STAGE).log; exit 1; }
-	@grep -E "^(Total|#####|Worst IR|Percentage|Average IR|Supply)" $(FLOW_LOGS)/ir_$(REPORT_STAGE).log
+	  REPORT_OUT=$(FLOW_BUILD)/reports $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/report_ir.tcl > $(FLOW_LOGS)/ir_$(REPORT_STAGE).log 2>&1 || { tail $(FLOW_LOGS)/ir_$(REPORT_STAGE).log; exit 1; }
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(FLOW_LOGS)/ir_$(REPORT_STAGE).log
+	@python3 flow/ir_worst.py $(FLOW_BUILD)/reports/ir_VDD.csv 0.7
+	@python3 flow/ir_worst.py $(FLOW_BUILD)/reports/ir_VSS.csv 0
 
 # the floorplan settings of the base and of the compact derivative against their outline targets, and
 # the same check on a damaged copy of each, which must fail (tests/cases/bad_outline)

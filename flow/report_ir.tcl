@@ -1,6 +1,7 @@
 # OpenROAD's static IR estimate on a placed or clock-tree database, at TT as sign-off takes power:
 # placement parasitics, data inputs at an activity of 0.1, and the clock nets at the clocks' own
-# activity (a full toggle each cycle), fed at the grid's M9 pins. It is an estimate of our own before
+# activity (a full toggle each cycle), each bank at 1.5 mW, fed at the grid's M9 pins. The worst
+# points of each rail are read from the voltage files (flow/ir_worst.py). It is an estimate of our own before
 # routing; sign-off's ir check is the figure that counts. The M8 and M9 resistances, which the
 # platform leaves out, are the extraction rules' (8.4e-3 and 8.9e-3, as the kit's notes give them).
 set platform $::env(PLATFORM_DIR)
@@ -24,6 +25,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_power_activity -input -activity 0.1
 report_power
+# each bank at the 1.5 mW that sign-off gives it, in place of its typical-only model's figure
+foreach inst [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
+  set_pdnsim_inst_power -inst [string map {[ \\[ ] \\]} [get_full_name $inst]] -power 0.0015
+}
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner [sta::cmd_corner]
+  analyze_power_grid -net $net -voltage_file $::env(REPORT_OUT)/ir_$net.csv
 }
