@@ -60,15 +60,21 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # make -j, so that the base's sign-off runs while the revisions' layouts are built; the runs that
 # record go one after another, since they write one file. Every step goes ahead whatever the one
 # before it gave, writes its verdict to build/signoff/status/, and the last step reads them all.
-SIGNOFF_JOBS ?= 3
+# The compact derivative's chain runs beside the base's, in a make of its own (FLOW_VARIANT=compact)
+# at COMPACT_THREADS, so that the two flows together keep the cores busy without oversubscribing them.
+SIGNOFF_JOBS ?= 4
+COMPACT_THREADS ?= 6
 SIGNOFF_STATUS = build/signoff/status
-SIGNOFF_TARGETS = base $(ECO_REVISIONS:%=eco%)
+SIGNOFF_TARGETS = base $(ECO_REVISIONS:%=eco%) compact
 signoff_config_base = $(SIGNOFF_CONFIG)
 signoff_config_eco1 = signoff/meshwork_thf_eco1.toml
 signoff_config_eco2 = signoff/meshwork_thf_eco2.toml
+signoff_config_compact = signoff/meshwork_thf_compact.toml
 signoff_out_base = full
 signoff_out_eco1 = eco1
 signoff_out_eco2 = eco2
+signoff_out_compact = compact
+signoff_own_compact = FLOW_VARIANT=compact FLOW_THREADS=$(COMPACT_THREADS)
 signoff_own_base =
 signoff_own_eco1 = OWN_CHECK_DB=$(ECO_BUILD)/eco1/layout/6_final.odb OWN_CHECKS_BUILD=build/ownchecks/eco1 XPROP_SOURCE=$(ECO_BUILD)/eco1/synth/1_synth.v
 signoff_own_eco2 = OWN_CHECK_DB=$(ECO_BUILD)/eco2/layout/6_final.odb OWN_CHECKS_BUILD=build/ownchecks/eco2 XPROP_SOURCE=$(ECO_BUILD)/eco2/synth/1_synth.v
@@ -88,6 +94,12 @@ signoff-run-eco1 signoff-own-eco1: eco1-layout
 signoff-run-eco2 signoff-own-eco2: eco2-layout
 signoff-run-eco1: | signoff-run-base
 signoff-run-eco2: | signoff-run-eco1
+signoff-run-compact signoff-own-compact: compact-gds
+signoff-run-compact: | signoff-run-eco2
+
+.PHONY: compact-gds
+compact-gds:
+	$(MAKE) --no-print-directory gds FLOW_VARIANT=compact FLOW_THREADS=$(COMPACT_THREADS)
 
 $(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t)):
 	$(call signoff_step,run-$(@:signoff-run-%=%),signoff run $(signoff_config_$(@:signoff-run-%=%)) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(signoff_out_$(@:signoff-run-%=%)))
@@ -111,8 +123,8 @@ signoff:
 	done; done; \
 	echo "signoff: $$failed steps failed"; test $$failed -eq 0
 
-# hand-off views of the base and of revisions 1 and 2 (flow/views.mk)
-views: views-base views-eco1 views-eco2
+# hand-off views of the base, of revisions 1 and 2 and of the compact derivative (flow/views.mk)
+views: views-base views-eco1 views-eco2 views-compact
 
 # every CI step runs, and the last line counts them
 CI_STEPS := model-unit signoff-function signoff-eco-function signoff-compact-lock check-outline check-outline-bad gpl signoff-early check-floorplan-bad

@@ -505,3 +505,31 @@ every corner.
      - as the clock arrival above
      - 226.0 to 318.8 ps for ``clk`` in the SS view written from the R4 database (no OCV derate in
        the view)
+
+Compact derivative
+------------------
+
+``meshwork_thf_compact`` is the same block, with revision 2's function (ECO 1 and ECO 2 in its RTL),
+on a die a quarter smaller for the next stepping. Its top module, port list, clocks, resets, port
+budgets and ring are those of revision 2; only the outline and the layout differ. It is built
+afresh, not patched (``make ... FLOW_VARIANT=compact``, build folder ``build/meshwork_thf_compact``,
+configuration ``signoff/meshwork_thf_compact.toml``).
+
+- **Outline:** die 175.608 x 117.180 um (20,577.7 um², 3:2 within 0.1%), core 171.288 x 112.860 um
+  inside a 2.16 um margin (doc/plan.rst, Compact derivative). The twelve banks keep their band of
+  six facing pairs under the north edge, 161.3 um wide with its halos.
+- **Pins:** the same edges, layers and neighbours as in the table above, placed by the same pin
+  placer along the shorter edges. On the trial C2 database: the 1,074 link pins on M5 along the
+  north edge from x = 2.0 to 173.6 um; the pixel inputs on M4 along the west edge and the outputs on
+  M4 on the east edge (y = 4.7 to 23.8 um); ``clk`` at x = 87.80 um on the south edge, with the
+  ring, resets and scan pins beside it. The pins' exact places come from its LEF view, as for the
+  revisions; they are not those of the base.
+- **Supplies:** the M9 straps of the base's pattern, plus one VDD and one VSS strap over each bank
+  channel and a VSS strap near each of the west and east core edges (trial C2, which brought
+  OpenROAD's IR estimate from 2.91% to 2.34% on VSS). The chip grid must land on every M9 strap.
+- **Views:** ``make views-compact`` (and ``make views``) writes the same set of views as for the
+  revisions under ``build/views/compact``, from ``build/meshwork_thf_compact/6_final.odb``, one
+  corner a session.
+- **Status:** the derivative has been placed, given its clock trees and routed globally (runs C1 and
+  C2, runs/c1_compact_trials.rst); it is not yet signed off, so no figure of its routed design is
+  given here.

@@ -9,7 +9,7 @@ VIEWS_ODB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_OUT ?= $(VIEWS_ROOT)/base
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 
-.PHONY: views-base views-eco1 views-eco2 views-one
+.PHONY: views-base views-eco1 views-eco2 views-compact views-one
 
 # revisions 0 to 2: the base, ECO 1 on it, and ECOs 1 and 2
 views-base:
@@ -20,6 +20,10 @@ views-eco1:
 
 views-eco2:
 	$(MAKE) --no-print-directory views-one VIEWS_ODB=build/eco2/layout/6_final.odb VIEWS_OUT=$(VIEWS_ROOT)/eco2
+
+# the compact derivative, from its own build folder
+views-compact:
+	$(MAKE) --no-print-directory views-one VIEWS_ODB=build/meshwork_thf_compact/6_final.odb VIEWS_OUT=$(VIEWS_ROOT)/compact
 
 VIEWS_NAME = $(VIEWS_OUT)/$(FLOW_DESIGN)
 VIEWS_LOGS = $(VIEWS_OUT)/logs
