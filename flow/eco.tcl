@@ -63,6 +63,10 @@ proc slvt_twin {cell} {
 # up to ECO_SETUP_ITERATIONS cells. Each round first reads the names of the paths' cells, in path order
 # and each once, and only then swaps: a swap updates the timing graph, which frees the path ends that
 # find_timing_paths returned, so that no pin or path handle is read after the round's first swap.
+# scan_en is held at 0 here, as sign-off's functional mode holds it: the flow's constraints leave it
+# free so that hold repair sees the shift paths, but its paths to the SE pins are constant in function
+# and run at 10 ns in shift, so no swap is spent on them.
+set_case_analysis 0 [get_ports scan_en]
 set margin [expr {$::env(SETUP_MARGIN_PS)}]
 set swapped_setup 0
 for {set round 0} {$round < 20} {incr round} {
@@ -73,6 +77,8 @@ for {set round 0} {$round < 20} {incr round} {
   set seen [dict create]
   foreach end $ends {
     foreach pin [[$end path] pins] {
+      # a path from or to a port: the port's pin has no cell of its own (get_cells gives two objects)
+      if {[$pin is_top_level_port]} continue
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} continue
       if {[llength $cell] != 1} {
@@ -103,6 +109,8 @@ for {set round 0} {$round < 20} {incr round} {
   incr swapped_setup $swapped
   if {$swapped == 0} break
 }
+
+unset_case_analysis [get_ports scan_en]
 
 # Slew: the driver of each pin over its limit takes its twin.
 proc slew_violators {} {
@@ -165,6 +173,9 @@ puts "ECO: $changed_cells cells swapped"
 summary "after the ECO, unchanged nets extracted"
 set hold [sta::worst_slack -min]
 if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
+  foreach end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS) -sort_by_slack] {
+    puts [format "ECO: hold %.1f ps at %s from %s" [get_property $end slack] [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+  }
   puts [format "ECO: hold slack %.1f ps is below the %s ps margin" $hold $::env(ECO_HOLD_MARGIN_PS)]
   exit 1
 }

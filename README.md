@@ -57,7 +57,7 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 | flow/ | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and GDS scripts |
 | checks/ | the project's own checks of what sign-off does not measure |
 | eco/ | the two ECOs as RTL and bench patches, each revision's design description, and its make rules |
-| signoff/ | sign-off configurations of the base and both revisions, and the locked limits |
+| signoff/ | sign-off configurations of the base, both revisions and the compact derivative, and the locked limits |
 | doc/ | plan, interface, integration notes and design-review table (reStructuredText) |
 | runs/ | run table, run records and report excerpts |
 
@@ -69,7 +69,9 @@ The test command, which CI runs, is
 
 It runs `make ci`: the reference model's unit tests, `signoff run signoff/meshwork_thf.toml --only
 lock,design,bench,coverage,mutants`, the lock, design and bench checks of each revision on its
-patched copy, the flow through global placement with its own checks
+patched copy, the compact derivative's lock check, the outline check of the base's and the
+derivative's floorplan settings (flow/check_outline.py) and the same check on a damaged copy of each,
+which must fail, the flow through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies, and
 flow/check_floorplan.py against the floorplan and scan targets), `signoff run --early` on the placed
 database, and the floorplan check on a damaged copy, which must fail.
@@ -77,9 +79,13 @@ database, and the floorplan check on a damaged copy, which must fail.
 `make signoff` builds the whole design from the checkout (synthesis, floorplan, scan, placement, clock
 trees, global and detailed routing, an ECO stage that repairs setup and slew on the routed database by
 swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, then fill and
-GDS; about two hours at eight threads) and runs `signoff run signoff/meshwork_thf.toml` with every group in both modes, then
-`make own-checks`. It then builds each revision's layout from the database before it and runs its
-sign-off configuration and the own checks on it. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
+GDS; about two hours at eight threads), builds each revision's layout from the database before it,
+and builds the compact derivative beside the base in a make of its own (`COMPACT_THREADS`, six by
+default). Each of the four configurations then gets `signoff run` with every group in both modes,
+`make own-checks` on its database and `signoff run --release`; the chains run side by side
+(`SIGNOFF_JOBS`, four), every step writes its verdict to build/signoff/status/, and the last lines
+list them all. `SIGNOFF_ARGS=--record` renews runs/signoff.csv in the first runs, which the release
+runs then compare with. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
 scan shift simulation of all nine chains in Icarus on the netlist written from the routed database,
 with chain lengths and inversions traced in the database; a four-state Icarus run in which no valid,
 ready or last output is unknown after both resets (on the synthesized netlist, since Icarus does not
@@ -94,8 +100,14 @@ Other targets: `make bench` (all bench runs locally), `make model` (the Murphi m
 needs Debian's rumur), `make synth`, `make place`, `make cts`, `make route` (through detailed routing),
 `make eco` (through the ECO stage), `make gds`, `make route-report`, `make route-image`, `make
 eco-paths` (setup slack where the ECOs land), `make eco-sources`, `make eco-synth`, `make
-eco-layout` (the revisions), `make eco-except` (their [frozen] except lists), and `make views` (hand-off views of the base and both revisions, see
-doc/integration.rst). Each stage keeps a stamp of its inputs'
+eco-layout` (the revisions), `make eco-except` (their [frozen] except lists, written at build time from each patch's change list
+into build/ecoN/layout/frozen_except.toml, which the revision's configuration includes), `make
+clock-arrival` (clock arrival at the pixel and link port registers and at every clock pin, a session
+for each corner, on a routed database and the sign-off run's parasitics), `make region-report` and
+`make ir-report` (density of each floorplan region and OpenROAD's IR estimate, for the derivative's
+trials), `make check-outline`, and `make views` (hand-off views of the base, both revisions and the
+derivative, see doc/integration.rst). `FLOW_VARIANT=compact` on any flow target builds the compact
+derivative in build/meshwork_thf_compact. Each stage keeps a stamp of its inputs'
 checksums and settings and runs again only when they change.
 
 ## Tools
