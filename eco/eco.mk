@@ -133,7 +133,7 @@ $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb: $(ECO_BUILD)/eco$(1)/layout/6_0_patch
 
 # incremental global and detailed routing of the nets whose pins changed
 $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb eco-force
-	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl,$$(STAGE_SETTINGS))
+	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl flow/eco_route_procs.tcl,$$(STAGE_SETTINGS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp
 	$$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \

@@ -2,6 +2,7 @@
 set layout $::env(ECO_LAYOUT)
 set database $layout/6_0_patch.odb
 source flow/load.tcl
+source flow/eco_route_procs.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set block [ord::get_db_block]
@@ -17,86 +18,8 @@ while {[gets $changes line] >= 0} {
 }
 close $changes
 
-# The global router reroutes a net when its pins differ from those that it read at the start of the
-# incremental window, and the patch changed them in an earlier session. So each net of the list
-# drops its wires, and one of its pins is taken off while the router reads the design and put back
-# inside the window.
-set held {}
-foreach name $nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    lappend held $iterm $net
-  }
-}
-global_route -start_incremental
-foreach {iterm net} $held {
-  $iterm connect $net
-}
-global_route -end_incremental -congestion_report_file $layout/reports/6_1_congestion.rpt
-set rerouted [expr {[llength $held] / 2}]
+set rerouted [eco_global_route $block $nets $layout/reports/6_1_congestion.rpt]
 puts "ECO: $rerouted nets routed again"
-
-# Detailed routing in steps. The router's own schedule starts with three passes that rip up every net
-# of every window, which on this database reroutes the whole block and stopped each time on DRT-1231
-# (a pin without an access point in its window) at pins that the patch did not touch, three times in
-# 40-minute attempts. Here one incremental pass routes the nets without wires along their guides, and
-# passes that rip up only around violations follow, with the window offsets of the router's own
-# schedule, until none are left.
-proc eco_route_steps {route_args} {
-  detailed_route -single_step_dr {*}$route_args
-  drt::step_dr 7 0 8 16 32 32 0.95 3 1
-  set offsets {0 -2 -5 -6}
-  for {set pass 0} {$pass < 40 && [detailed_route_num_drvs] > 0} {incr pass} {
-    drt::step_dr 7 [lindex $offsets [expr {$pass % 4}]] 8 16 32 32 0.95 0 0
-    puts "ECO: detailed routing pass $pass, [detailed_route_num_drvs] violations"
-  }
-  set left [detailed_route_num_drvs]
-  drt::step_end
-  if {$left > 0} {
-    error "ECO: detailed routing left $left violations"
-  }
-}
-
-# A DRT-1231 that remains frees the named net's wires, and routing starts again, up to five times.
-proc eco_detailed_route {block route_args} {
-  for {set attempt 0} {1} {incr attempt} {
-    set out ""
-    if {![catch {tee -variable out [list eco_route_steps $route_args]} err]} {
-      return
-    }
-    if {![string match *DRT-1231* $err] || $attempt >= 5} {
-      error "ECO: detailed routing stopped: $err"
-    }
-    set freed 0
-    foreach {- pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $out] {
-      set cut [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-        puts "ECO: DRT-1231 on $pin, net [$net getName] routed again"
-      }
-    }
-    if {$freed == 0} {
-      error "ECO: DRT-1231 without a routed net to free: $err"
-    }
-  }
-}
 
 set route_args [list -output_drc $layout/reports/6_1_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 eco_detailed_route $block $route_args

@@ -1,9 +1,13 @@
 # The ECO's edits on the routed database as detailed routing left it. Threshold swaps in place keep
-# every wire; any other edit's nets are routed again, the router keeping every other net's wires, and
-# antenna repair follows until clean.
+# every wire. Delay cells for hold (5_3_eco_hold.txt) are put in again in the order that the ECO put
+# them in, placed with every other cell locked, and their nets, with those of any other edit that
+# moved a pin, are routed again incrementally, the router keeping every other net's wires; antenna
+# repair follows until clean.
 set database $::env(FLOW_BUILD)/5_2_route.odb
 source flow/load.tcl
+source flow/eco_route_procs.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set block [ord::get_db_block]
 
 set rerouted [dict create]
@@ -23,63 +27,68 @@ while {[gets $changes line] >= 0} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
+      dict set rerouted [$net getName] 1
     }
   }
 }
 close $changes
-foreach net [dict values $rerouted] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# delay cells for hold: buffer, cell, load instance and pin, the new net, and the place in DBU
+set added {}
+set hold [open $::env(FLOW_BUILD)/5_3_eco_hold.txt]
+while {[gets $hold line] >= 0} {
+  lassign [split $line \t] buffer cell load_name load_term net_name x y
+  set master [[ord::get_db] findMaster $cell]
+  set load [$block findInst $load_name]
+  if {$master eq "NULL" || $load eq "NULL" || [$block findInst $buffer] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+    puts "ECO: hold line does not fit the database: $line"
+    exit 1
+  }
+  set iterm [$load findITerm $load_term]
+  set old_net [$iterm getNet]
+  set inst [odb::dbInst_create $block $master $buffer]
+  set new_net [odb::dbNet_create $block $net_name]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$inst findITerm A] connect $old_net
+  [$inst findITerm Y] connect $new_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  dict set rerouted [$old_net getName] 1
+  dict set rerouted $net_name 1
+}
+close $hold
+global_connect
+
+# the new cells are legalized with every other cell locked, which keeps them where they were
+if {[llength $added] > 0} {
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts [format "ECO: %s %s at (%.3f, %.3f) um" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
 }
-global_connect
 check_placement -verbose
-puts "ECO: [dict size $rerouted] nets routed again"
+puts "ECO: [llength $added] delay cells added, [dict size $rerouted] nets to route again"
 if {[dict size $rerouted] == 0} {
-  # no edits: the routed database passes on as it is
+  # no edits but swaps in place: the routed database passes on as it is
   write_db $::env(FLOW_BUILD)/5_4_eco_route.odb
   exit 0
 }
 
-# Detailed routing can stop with DRT-1231 (a pin without an access point) on a net that the edits
-# did not touch but that lies beside them. The net named in the message then loses its wires too and
-# routing starts again, up to five times; any other error stops the stage. Only edits that move pins
-# come here; on R3's sizing trial each retry took about 25 minutes and stopped at another pin, and no
-# such route has finished yet.
-proc eco_detailed_route {block route_args} {
-  for {set attempt 0} {1} {incr attempt} {
-    set out ""
-    if {![catch {tee -variable out [list detailed_route {*}$route_args]} err]} {
-      return
-    }
-    if {![string match *DRT-1231* $err] || $attempt >= 5} {
-      error "ECO: detailed routing stopped: $err"
-    }
-    set freed 0
-    foreach {- pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $out] {
-      set cut [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-        puts "ECO: DRT-1231 on $pin, net [$net getName] routed again"
-      }
-    }
-    if {$freed == 0} {
-      error "ECO: DRT-1231 without a routed net to free: $err"
-    }
-  }
-}
-
+set routed [eco_global_route $block [dict keys $rerouted] $::env(FLOW_BUILD)/reports/5_4_eco_congestion.rpt]
+puts "ECO: $routed nets routed again"
 set route_args [list -output_drc $::env(FLOW_BUILD)/reports/5_4_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 eco_detailed_route $block $route_args
 set round 0

@@ -93,6 +93,8 @@ HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # swap ECO, and kept so that the stages' stamps stand), and the hold slack that it must leave
 ECO_SETUP_ITERATIONS ?= 1000
 ECO_HOLD_MARGIN_PS ?= 2
+# an endpoint under that margin takes delay cells until it has this much more
+ECO_HOLD_TARGET_PS ?= 3
 # fillers and decaps of every threshold flavour in use, since a row of SLVT cells takes SLVT fill
 FILL_CELLS ?= $(foreach vt,$(LAYOUT_VT),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 GDS_ALLOW_EMPTY ?= fake.*
@@ -110,7 +112,7 @@ PLACE_SETTINGS = DESIGN_NAME=$(FLOW_DESIGN) FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$
 BACKEND_SETTINGS = ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) CLOCK_TRUNK_BUFFERS=$(CLOCK_TRUNK_BUFFERS) CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) \
   CLOCK_ROOT_CELL=$(CLOCK_ROOT_CELL) CLOCK_TREE_CELLS='$(CLOCK_TREE_CELLS)' CLOCK_BANK_CELL=$(CLOCK_BANK_CELL) GATE_ENABLE_CELL=$(GATE_ENABLE_CELL) \
   CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) CLOCK_DELAY_STEP_PS=$(CLOCK_DELAY_STEP_PS) \
-  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) SLEW_MARGIN_PCT=$(SLEW_MARGIN_PCT) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) FILL_CELLS='$(FILL_CELLS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) SLEW_MARGIN_PCT=$(SLEW_MARGIN_PCT) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_DELAY_CELLS='$(HOLD_DELAY_CELLS)' ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) FILL_CELLS='$(FILL_CELLS)' GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
 FLOW_SETTINGS = $(PLACE_SETTINGS) $(BACKEND_SETTINGS)
 FLOW_ENV = env $(FLOW_SETTINGS)
 
@@ -302,7 +304,7 @@ $(FLOW_BUILD)/5_3_eco_changes.txt: $(FLOW_BUILD)/5_3_eco.stamp
 	@grep -E "^(== |worst slack|tns|slew violations|ECO:)" $(FLOW_LOGS)/5_3_eco.log
 
 $(FLOW_BUILD)/5_4_eco_route.stamp: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt flow/load.tcl flow/eco_route.tcl,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.stamp
 	$(FLOW_OPENROAD) flow/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_route.log 2>&1 || { tail $(FLOW_LOGS)/5_4_eco_route.log; rm -f $@; exit 1; }

@@ -22,19 +22,21 @@ built::
     Error: eco.tcl, 84 TypeError in method 'sta_to_db_inst', argument 1 of type 'Instance *'
     make: *** [flow/flow.mk:271: build/meshwork_thf/5_3_eco_changes.txt] Error 1
 
-**Cause, the stage.** The setup loop of flow/eco.tcl took the pins of each path end that
-``find_timing_paths`` returned and swapped cells as it went: after the round's first
-``replace_cell`` it still read the remaining path ends and their pins, which belong to the timer
-and are not kept valid across a change to the netlist. Any handle read after a swap could point
-at freed memory, and one of them reached ``sta_to_db_inst`` as something that was not an instance.
-Whether it failed depended on the memory that the run happened to reuse. A test on the R6 clone's
-tree database with a 100 ps margin (1,000 swaps in one round) finished with both the old and the
-new loop, so the failure itself was not reproduced here; the reading above rests on the code.
+**Cause, the stage.** R6 (below) stopped at the same place, this time with the message that
+``4bc48d5`` added: ``ECO: pin scan_en of a path below the margin belongs to 2 cells``. The setup
+loop of flow/eco.tcl took the cell of every pin on a path below the margin, and a path that starts at
+a port begins with the port's own pin, for which ``get_cells -of_objects`` gives two objects; the old
+loop handed that pair to ``sta_to_db_inst``, which is the TypeError above. R4 passed only because no
+path from a port was below the margin there. The paths in question run from ``scan_en`` to the SE
+pins: the flow's constraints leave ``scan_en`` free so that hold repair sees the shift paths, while
+sign-off's functional mode holds it at 0. A second, smaller weakness was fixed with it in
+``4bc48d5``: the loop read path handles after its first swap, which a swap can invalidate; each
+round now reads its cells' names first and swaps afterwards. A test on R6's tree database with a
+100 ps margin (1,000 swaps in one round) ran with both loops, so that weakness was not seen to fail.
 
-**Fix** (``4bc48d5``). Each round first reads the names of its paths' cells, in path order and
-each once, and only then swaps, finding each cell again by name. The stage stops with the pin and
-the cell named when a path pin belongs to more than one cell or a name is not an instance of the
-database.
+**Fix** (``dcbfe37``). The loop skips port pins, and holds ``scan_en`` at 0 while it swaps, as
+sign-off's functional mode does; with that, R6's routed base had +7.6 ps of setup at SS before any
+swap, where the free ``scan_en`` gave -13.3 ps on SE pins.
 
 **Cause, the build not repeating.** Yosys gives the same cells, instance names and connections from
 run to run but numbers its internal nets differently: two syntheses of ``047f439``'s inputs on this
@@ -56,3 +58,27 @@ stopped at detailed placement.
 are now written at build time by flow/eco_except.py from each patch's own change list (new flops and
 removed gates) into ``build/ecoN/layout/frozen_except.toml``, which the revision's configuration
 includes; any change that the patch did not report still fails the frozen check.
+
+R6: the clean-checkout run at ``4bc48d5``
+-----------------------------------------
+
+A fresh clone of ``4bc48d5`` started ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=6
+SIGNOFF_ARGS=--record`` at 17:38 UTC. A second clone (R6b) built the base to detailed placement beside
+it, for the comparison above. The compact derivative's trials and a local CI run shared the machine
+with it from 18:05, so its stage times are longer than R4's.
+
+- Synthesis: 63,588 cells and the 12 banks, as in R4; the same checksum in R6 and R6b.
+- After the tree and repair: setup -10.2 ps, hold +7.6 ps in the flow's timing (scan_en free); 1,178
+  hold buffers (R4: 1,970). After global route and repair: setup -19.1 ps, hold +8.8 ps, 178 more
+  hold buffers; no overflow, M7 at 1.6%.
+- Detailed routing: 26,314, 4,787, 3,890, 179, 1 and 0 violations over its passes, 1 h 38 min.
+- The ECO stage on the routed, extracted design: setup -13.3 ps (all on SE pins from ``scan_en``),
+  hold -5.0 ps at FF, then the stop on the port pin described above. With ``scan_en`` held at 0, as
+  sign-off holds it: setup +7.6 ps (``mover.wb_words[305]``), and two endpoints under the hold
+  margin, ``banks.bank[5]`` ``waddr_in[5]`` at -5.05 ps and ``banks.bank[1]`` ``waddr_in[5]`` at
+  -0.07 ps, both bank inputs (their hold rests on the typical-only model: estimates). At global
+  route the worst hold had been +8.8 ps, so these bank inputs lost more than 10 ps between the
+  placement estimate and the extracted wires.
+
+No configuration was signed off in R6: the base stopped in the ECO stage, and the revisions, which
+start from the base's final database, were not built.

@@ -14,35 +14,44 @@ of the north edge, pixels in at the west edge and out at the east, drawn up to M
 
 ## Status
 
-The base design is **signed off**: a clean-checkout `make signoff` at commit `0260acb` (run R4,
-runs/r4_closure.rst) ends in SIGNOFF PASS at `meshwork_thf`, with 28 checks passing and six not
-applicable, and all six own checks pass. signoff/pending holds no row.
+**Release 1.0 is not yet shown from a clean checkout.** Release 1.0 is revision 2 (doc/interface.rst,
+Revisions). The base was signed off on R4 (commit `0260acb`) and both revisions on R5, built from
+R4's database; but R4's database does not come back from the same inputs, and no single
+clean-checkout `make signoff` has yet signed off the base and both revisions at one commit. The
+clean-checkout run R6 at `4bc48d5` (runs/r6_release.rst) stopped in the base's ECO stage: first on a
+path from the `scan_en` port (fixed in `dcbfe37`), and underneath that on two bank inputs whose hold
+at FF the routed wires left at -5.05 and -0.07 ps (estimates, typical-only bank model). The ECO stage
+now mends such endpoints with delay cells at the routed database; that stage was tried on R6's
+database, not in a clean run. The figures in the table below are R4's and R5's.
 
-The two functional ECOs are revisions of this routed database: revision 1 carries ECO 1, revision 2
-carries ECO 1 and ECO 2 (doc/interface.rst, Revisions). Both are **signed off**: built on the R4
-database (run R5, runs/r5_revisions.rst), `signoff/meshwork_thf_eco1.toml` and `_eco2.toml` each end in
-SIGNOFF PASS with 29 checks passing, among them equiv, frozen and the ECO bound, and the six own
-checks pass on each. `signoff run --release` passes on the base and on both revisions. Release 1.0
-is revision 2. The revisions were built from the R4 database in a clone, not by one clean-checkout
-`make signoff` from synthesis to the last revision; that run has not been made.
+The build now repeats at one commit: synthesis numbers its internal nets by first use
+(flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
+instances, cells, places and connections (runs/r6_repeat.txt). The revisions' [frozen] except lists
+are written at build time from each patch's change list.
+
+The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
+a quarter smaller) has its outline fixed at 175.608 x 117.180 um (63.06% starting utilization) after
+trials C1 and C2 (runs/c1_compact_trials.rst), which reached global route with no overflow and an IR
+estimate under 2.5% on each rail. It is not yet routed clean or signed off, so release 1.1 is not
+declared.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
 
-| Target (specification) | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock | 943 ps | setup +12.1 ps at SS, hold +2.9 ps at FF (sign-off, extracted; the hold path ends at a bank: estimate) | R4, 0260acb |
-| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R4 |
-| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized, 69,213 routed (2,115 hold delay cells) | R4 |
-| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R4 |
-| Insertion delay | at most 350 ps | 321.7 ps at the latest bank clock pin (SS, late derate) | R4 |
-| Port-register skew | 5% of the period | 24.5 ps at SS from the mean, 0 of 10,990 port registers over 47.15 ps | R4 |
-| SLVT share | at most 28% of cells | 3.82% of cells on the routed design | R4 |
-| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.57% on VSS (bank currents from their typical-only model: estimate) | R4 |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% | R4 |
-| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS | R4 |
-| ECO 1 (revision 1) | at most 300 instances added or moved | 164 added (138 freed gates reused in place), 0 moved; setup +10.5 ps at SS, hold +4.9 ps at FF | R5 |
-| ECO 2 (revision 2) | at most 300 instances added or moved | 126 added (60 reused), 0 moved; setup +12.0 ps at SS, hold +3.8 ps at FF | R5 |
+| Target (specification) | Limit | Measured, base and revisions | Run, commit | Compact derivative (trials C1, C2) |
+|---|---|---|---|---|
+| Core clock | 943 ps | setup +12.1 ps at SS, hold +2.9 ps at FF (sign-off, extracted; the hold path ends at a bank: estimate) | R4, 0260acb | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
+| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R4 | the same RTL and bench as revision 2, whose run gave 128 cycles (R5); not run under the derivative's configuration |
+| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized, 69,213 routed (2,115 hold delay cells) | R4 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R4 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
+| Insertion delay | at most 350 ps | 321.7 ps at the latest bank clock pin (SS, late derate) | R4 | not measured |
+| Port-register skew | 5% of the period | 24.5 ps at SS from the mean, 0 of 10,990 port registers over 47.15 ps | R4 | not measured |
+| SLVT share | at most 28% of cells | 3.82% of cells on the routed design | R4 | not measured |
+| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.57% on VSS (bank currents from their typical-only model: estimate) | R4 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% | R4 | the same RTL and bench as revision 2; not run under the derivative's configuration |
+| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS | R4 | not needed: both ECOs are in its RTL |
+| ECO 1 (revision 1) | at most 300 instances added or moved | 164 added (138 freed gates reused in place), 0 moved; setup +10.5 ps at SS, hold +4.9 ps at FF | R5 | in its RTL |
+| ECO 2 (revision 2) | at most 300 instances added or moved | 126 added (60 reused), 0 moved; setup +12.0 ps at SS, hold +3.8 ps at FF | R5 | in its RTL |
 
 ## Layout of the repository
 
