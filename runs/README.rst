@@ -130,5 +130,38 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 69,332 / 69,451
      - 50%
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, and for the mutants `m1_mutants.rst`. The sign-off figures of R4 and of both R5 revisions are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
+   * - R6
+     - 4bc48d5 clean clone, make signoff in one go; from the ECO stage on, the same clone with the
+       scripts of 9a73fa4
+     - detailed routing (0 violations); the ECO stage stopped (port pin, then two bank inputs under
+       the hold margin); continued with the hold delay cells of 9a73fa4, in progress at this record
+     - -13.3 (scan_en free); +7.6 with scan_en at 0; +12.7 after 92 swaps
+     - -0.17 (scan_en free)
+     - -5.05 ps at FF (bank input, estimate), before the delay cells
+     - 0
+     - 0 routing violations before the ECO
+     - 63,588 synthesized
+     - 46.76% starting
+   * - C1
+     - b72d732, compact derivative, working checkout, 6 threads
+     - global route
+     - +14.0 (flow, after global route)
+     - 0
+     - +7.0 ps (flow)
+     - 0 (33.0% of the tracks)
+     - not routed
+     - 63,742 synthesized, 841 hold cells
+     - 63.06% starting
+   * - C2
+     - C1 with channel and edge straps (c7be136), 4 threads
+     - global route; detailed routing stopped in its first pass to keep memory for R6
+     - +5.4 (flow, after global route)
+     - 0
+     - +3.7 ps (flow)
+     - 0
+     - not routed
+     - 63,742 synthesized, 657 hold cells after the tree
+     - 63.06% starting
+
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R4 and of both R5 revisions are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

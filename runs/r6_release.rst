@@ -82,3 +82,25 @@ with it from 18:05, so its stage times are longer than R4's.
 
 No configuration was signed off in R6: the base stopped in the ECO stage, and the revisions, which
 start from the base's final database, were not built.
+
+R6 continued at ``9a73fa4``
+---------------------------
+
+The clone's scripts were brought to ``9a73fa4`` (its flow, ECO and make files); the stages up to the
+routed database were kept, their stamps written again for the new settings without running them, and
+``make signoff SIGNOFF_TARGETS="base eco1 eco2"`` went on from the ECO stage at 21:51 UTC. This is no
+longer one clean-checkout run.
+
+- ECO stage: 92 LVT cells swapped for their SLVT twins (38 paths below 15 ps, then 5 left with no
+  twin); setup at SS with ``scan_en`` at 0 went from +7.6 to +12.7 ps. Five endpoints under the
+  2 ps hold margin took a delay cell each: ``HB2xp67`` before ``banks.bank[5]`` ``waddr_in[5]``
+  (-5.0 ps), ``HB1xp67`` before ``banks.bank[1]`` ``waddr_in[5]`` (-0.1 ps) and before
+  ``mover.refill_data[1][105]``, ``[1][276]`` and ``[0][276]`` (+1.6 to +1.9 ps), each with 142 to
+  225 ps of setup at the endpoint.
+- ECO routing: the five cells legalized within 1.5 um of their pins, 10 nets routed again
+  incrementally; the router's first pass left 199 violations, and its repair passes were running
+  when this record was written.
+
+What follows in the run (the final database, the GDS, the base's sign-off, the revisions' layouts and
+sign-off, the release runs) had not been reached when this record was written; runs/README.rst gives
+R6 as in progress.

@@ -87,8 +87,9 @@ database, and the floorplan check on a damaged copy, which must fail.
 
 `make signoff` builds the whole design from the checkout (synthesis, floorplan, scan, placement, clock
 trees, global and detailed routing, an ECO stage that repairs setup and slew on the routed database by
-swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, then fill and
-GDS; about two hours at eight threads), builds each revision's layout from the database before it,
+swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, and mends the
+few endpoints that routing leaves under the hold margin with a delay cell each, routed incrementally,
+then fill and GDS; about two hours at eight threads), builds each revision's layout from the database before it,
 and builds the compact derivative beside the base in a make of its own (`COMPACT_THREADS`, six by
 default). Each of the four configurations then gets `signoff run` with every group in both modes,
 `make own-checks` on its database and `signoff run --release`; the chains run side by side
