@@ -121,7 +121,13 @@ has a small tree of its own in the south. Both must run whenever either reset is
 The pixel ports are synchronous with the view warper and the interleaver, so the chip's clock tree
 must balance the block's port registers with theirs. The block's port budgets (next section) count
 from the mean clock arrival at its port registers, and sign-off holds every port register within
-47 ps (5% of the period) of that mean. The figures below come from the sign-off run.
+47 ps (5% of the period) of that mean. The figures below come from the sign-off run. ``make clock-arrival`` (flow/report_clock_arrival.tcl)
+measures the mean arrival at the pixel and at the link port registers and the earliest and latest
+clock pin, one corner a session, on a routed database and its sign-off parasitics; it has not yet run
+on a signed-off database, so those cells still read "not measured". On R6's tree database with the
+placement estimate it gave, at SS, 299.0 ps at the 349 pixel port registers and 299.9 ps at the
+1,619 link port registers (a trial of the script, not a hand-off figure). "All port registers" below
+is sign-off's own set, which takes every register that a port reaches, ``scan_en`` included.
 
 .. list-table::
    :header-rows: 1
