@@ -127,7 +127,8 @@ clock pin, one corner a session, on a routed database and its sign-off parasitic
 on a signed-off database, so those cells still read "not measured". On R6's tree database with the
 placement estimate it gave, at SS, 299.0 ps at the 349 pixel port registers and 299.9 ps at the
 1,619 link port registers (a trial of the script, not a hand-off figure). "All port registers" below
-is sign-off's own set, which takes every register that a port reaches, ``scan_en`` included.
+is sign-off's own set: it counted 10,990 port registers in R4, nearly every register, which suggests
+that it counts those that ``scan_en`` reaches too; its definition was not read.
 
 .. list-table::
    :header-rows: 1
