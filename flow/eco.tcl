@@ -17,9 +17,6 @@ proc summary {title} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
-  set_case_analysis 0 [get_ports scan_en]
-  puts [format "worst slack max with scan_en at 0 (sign-off's func mode) %.1f" [sta::worst_slack -max]]
-  unset_case_analysis [get_ports scan_en]
 }
 
 # The placement estimate comes first, so that the repairs estimate each net that they change; the
@@ -66,10 +63,6 @@ proc slvt_twin {cell} {
 # up to ECO_SETUP_ITERATIONS cells. Each round first reads the names of the paths' cells, in path order
 # and each once, and only then swaps: a swap updates the timing graph, which frees the path ends that
 # find_timing_paths returned, so that no pin or path handle is read after the round's first swap.
-# scan_en is held at 0 here, as sign-off's functional mode holds it: the flow's constraints leave it
-# free so that hold repair sees the shift paths, but its paths to the SE pins are constant in function
-# and run at 10 ns in shift, so no swap is spent on them.
-set_case_analysis 0 [get_ports scan_en]
 set margin [expr {$::env(SETUP_MARGIN_PS)}]
 set swapped_setup 0
 for {set round 0} {$round < 20} {incr round} {
@@ -112,8 +105,6 @@ for {set round 0} {$round < 20} {incr round} {
   incr swapped_setup $swapped
   if {$swapped == 0} break
 }
-
-unset_case_analysis [get_ports scan_en]
 
 # Slew: the driver of each pin over its limit takes its twin.
 proc slew_violators {} {

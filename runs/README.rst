@@ -134,9 +134,10 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 4bc48d5 clean clone, make signoff in one go; from the ECO stage on, the same clone with the
        scripts of 9a73fa4
      - detailed routing (0 violations); the ECO stage stopped (port pin, then two bank inputs under
-       the hold margin); continued with the hold delay cells of 9a73fa4, in progress at this record
-     - -13.3 (scan_en free); +7.6 with scan_en at 0; +12.7 after 92 swaps
-     - -0.17 (scan_en free)
+       the hold margin); continued with the hold delay cells of 9a73fa4: base sign-off fails slack
+       only (setup from scan_en), own checks 6 of 6
+     - -13.3 before the ECO; sign-off after it (9a73fa4): -14.5 at SS, on paths from scan_en
+     - -0.17 before the ECO; -0.19 at sign-off
      - -5.05 ps at FF (bank input, estimate), before the delay cells
      - 0
      - 0 routing violations before the ECO

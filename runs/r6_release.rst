@@ -28,15 +28,14 @@ loop of flow/eco.tcl took the cell of every pin on a path below the margin, and 
 a port begins with the port's own pin, for which ``get_cells -of_objects`` gives two objects; the old
 loop handed that pair to ``sta_to_db_inst``, which is the TypeError above. R4 passed only because no
 path from a port was below the margin there. The paths in question run from ``scan_en`` to the SE
-pins: the flow's constraints leave ``scan_en`` free so that hold repair sees the shift paths, while
-sign-off's functional mode holds it at 0. A second, smaller weakness was fixed with it in
+pins, which sign-off's functional mode times too. A second, smaller weakness was fixed with it in
 ``4bc48d5``: the loop read path handles after its first swap, which a swap can invalidate; each
 round now reads its cells' names first and swaps afterwards. A test on R6's tree database with a
 100 ps margin (1,000 swaps in one round) ran with both loops, so that weakness was not seen to fail.
 
-**Fix** (``dcbfe37``). The loop skips port pins, and holds ``scan_en`` at 0 while it swaps, as
-sign-off's functional mode does; with that, R6's routed base had +7.6 ps of setup at SS before any
-swap, where the free ``scan_en`` gave -13.3 ps on SE pins.
+**Fix** (``dcbfe37``). The loop skips port pins. The same commit also held ``scan_en`` at 0
+during the swaps, on the belief that sign-off's functional mode does so; it does not (see R6
+continued), and the commit after this record's last part takes that out again.
 
 **Cause, the build not repeating.** Yosys gives the same cells, instance names and connections from
 run to run but numbers its internal nets differently: two syntheses of ``047f439``'s inputs on this
@@ -92,7 +91,7 @@ routed database were kept, their stamps written again for the new settings witho
 longer one clean-checkout run.
 
 - ECO stage: 92 LVT cells swapped for their SLVT twins (38 paths below 15 ps, then 5 left with no
-  twin); setup at SS with ``scan_en`` at 0 went from +7.6 to +12.7 ps. Five endpoints under the
+  twin), with ``scan_en`` held at 0; setup at SS in that view went from +7.6 to +12.7 ps. Five endpoints under the
   2 ps hold margin took a delay cell each: ``HB2xp67`` before ``banks.bank[5]`` ``waddr_in[5]``
   (-5.0 ps), ``HB1xp67`` before ``banks.bank[1]`` ``waddr_in[5]`` (-0.1 ps) and before
   ``mover.refill_data[1][105]``, ``[1][276]`` and ``[0][276]`` (+1.6 to +1.9 ps), each with 142 to
@@ -101,6 +100,15 @@ longer one clean-checkout run.
   incrementally; the router's first pass left 199 violations, and its repair passes were running
   when this record was written.
 
-What follows in the run (the final database, the GDS, the base's sign-off, the revisions' layouts and
-sign-off, the release runs) had not been reached when this record was written; runs/README.rst gives
-R6 as in progress.
+- ECO routing finished with 199, 2 and 0 violations and no antenna violation.
+- Base sign-off (``signoff run``, R6 at ``9a73fa4``): slack fails, 35 of 36 items. Setup in the
+  functional mode at SS is -14.5 ps from ``scan_en`` to ``mover.old[1][7]/SE``, 18 of 34,326
+  endpoints, 0.19 ns in all: sign-off times the ``scan_en`` paths in the functional mode, so holding
+  ``scan_en`` at 0 in the ECO's setup loop left exactly these paths unrepaired. The other checks read
+  by this record's time passed (lock, placement, size, structure, grid, design, equiv, macros, lvs,
+  electrical, parasitics, corners, bench, crossings, rtl), and the own checks passed 6 of 6. The
+  setup loop now times ``scan_en`` as sign-off does (the commit after this part); that was not run.
+- Revision 1's patch on this base: 42 changed and 30 new registers, 163 instances added, 139 freed
+  gates reused, 44 removed, none moved; its incremental routing was running.
+
+Nothing was signed off in R6.

@@ -21,8 +21,9 @@ clean-checkout `make signoff` has yet signed off the base and both revisions at 
 clean-checkout run R6 at `4bc48d5` (runs/r6_release.rst) stopped in the base's ECO stage: first on a
 path from the `scan_en` port (fixed in `dcbfe37`), and underneath that on two bank inputs whose hold
 at FF the routed wires left at -5.05 and -0.07 ps (estimates, typical-only bank model). The ECO stage
-now mends such endpoints with delay cells at the routed database; that stage was tried on R6's
-database, not in a clean run. The figures in the table below are R4's and R5's.
+now mends such endpoints with delay cells at the routed database. Continued in the same clone, the
+base then failed sign-off's slack check only: -14.5 ps of functional setup at SS on 18 paths from
+`scan_en`, which that ECO had been set to ignore; the ECO now times them, which has not been run. The figures in the table below are R4's and R5's.
 
 The build now repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
