@@ -62,7 +62,10 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # before it gave, writes its verdict to build/signoff/status/, and the last step reads them all.
 # The compact derivative's chain runs beside the base's, in a make of its own (FLOW_VARIANT=compact)
 # at COMPACT_THREADS, so that the two flows together keep the cores busy without oversubscribing them.
-SIGNOFF_JOBS ?= 4
+# Two jobs at a time: a detailed routing session holds 20 to 26 GB and a sign-off step up to about 16,
+# and at four jobs a revision's routing beside three sign-off steps ran a 47 GB machine out of memory
+# (the kernel ended the route). Routing sessions also take one lock (ROUTER_LOCK, flow/flow.mk).
+SIGNOFF_JOBS ?= 2
 COMPACT_THREADS ?= 6
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_TARGETS = base $(ECO_REVISIONS:%=eco%) compact
@@ -110,7 +113,9 @@ $(foreach t,$(SIGNOFF_TARGETS),signoff-own-$(t)):
 $(foreach t,$(SIGNOFF_TARGETS),signoff-release-$(t)): signoff-release-%: signoff-run-%
 	$(call signoff_step,release-$*,signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) --release --out build/signoff/$(signoff_out_$*)-release)
 
-signoff-steps: $(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t) signoff-own-$(t) signoff-release-$(t))
+# the full runs first, so that at two jobs make starts each revision's layout, which the next run
+# waits for, ahead of the own checks and the release runs
+signoff-steps: $(foreach step,run own release,$(SIGNOFF_TARGETS:%=signoff-$(step)-%))
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)

@@ -136,7 +136,7 @@ $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp: $(ECO_BUILD)/eco$(1)/layout/6_0_pat
 	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl flow/eco_route_procs.tcl,$$(STAGE_SETTINGS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp
-	$$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \
+	$$(FLOW_ROUTER) $$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \
 	  > $$(@D)/logs/6_1_route.log 2>&1 || { tail $$(@D)/logs/6_1_route.log; rm -f $$@; exit 1; }
 	@grep -E "violations|ANT-|ECO:" $$(@D)/logs/6_1_route.log | tail -4
 

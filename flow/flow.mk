@@ -121,6 +121,12 @@ PLACE_STAGE_SETTINGS = $(filter-out FLOW_THREADS=%,$(PLACE_SETTINGS))
 STAGE_SETTINGS = $(filter-out FLOW_THREADS=%,$(FLOW_SETTINGS))
 FLOW_OPENROAD = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 FLOW_OPENROAD_CORNERS = $(FLOW_ENV) FLOW_CORNERS='$(REPAIR_CORNERS)' $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+# A detailed routing session (the first route, the ECO stage's and each revision's incremental route)
+# holds 20 to 26 GB on this design, and two at once do not fit a 47 GB machine: the kernel killed one
+# when the compact derivative's first route ran beside the base's revision routes. Every such session
+# takes this lock, which the base, the revisions and the derivative share, so that one runs at a time.
+ROUTER_LOCK ?= build/router.lock
+FLOW_ROUTER = mkdir -p $(dir $(ROUTER_LOCK)) && flock $(ROUTER_LOCK)
 FLOW_PYTHON = $(FLOW_ENV) $(OPENROAD) -python -exit -threads $(FLOW_THREADS)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
@@ -290,7 +296,7 @@ $(FLOW_BUILD)/5_2_route.stamp: $(FLOW_BUILD)/5_1_grt.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
-	$(FLOW_OPENROAD) flow/detail_route.tcl > $(FLOW_LOGS)/5_2_detail_route.log 2>&1 || { tail $(FLOW_LOGS)/5_2_detail_route.log; rm -f $@; exit 1; }
+	$(FLOW_ROUTER) $(FLOW_OPENROAD) flow/detail_route.tcl > $(FLOW_LOGS)/5_2_detail_route.log 2>&1 || { tail $(FLOW_LOGS)/5_2_detail_route.log; rm -f $@; exit 1; }
 	@grep -E "violations|ANT-" $(FLOW_LOGS)/5_2_detail_route.log | tail -3
 
 # 8 ECO on the routed database: setup and slew repair by threshold swaps on extracted parasitics at both
@@ -307,7 +313,7 @@ $(FLOW_BUILD)/5_4_eco_route.stamp: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3
 	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.stamp
-	$(FLOW_OPENROAD) flow/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_route.log 2>&1 || { tail $(FLOW_LOGS)/5_4_eco_route.log; rm -f $@; exit 1; }
+	$(FLOW_ROUTER) $(FLOW_OPENROAD) flow/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_route.log 2>&1 || { tail $(FLOW_LOGS)/5_4_eco_route.log; rm -f $@; exit 1; }
 	@grep -E "violations|ANT-|ECO:" $(FLOW_LOGS)/5_4_eco_route.log | tail -4
 
 route: $(FLOW_BUILD)/5_2_route.odb
