@@ -40,28 +40,13 @@ def net_pins(net):
 digest("nets", (f"{net.getName()} {net_pins(net)}" for net in nets))
 # connections without net names: each net as the sorted set of its pins
 digest("connections", (net_pins(net) for net in nets))
+# each routed net's wire as its raw encoding: opcodes and data words, which name layers, vias and
+# coordinates by the database's own numbers
 wires = []
 for net in nets:
     wire = net.getWire()
     if wire is None:
         continue
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    shapes = []
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                      odb.dbWireDecoder.VWIRE):
-            shapes.append(f"{opcode}:{decoder.getLayer().getName()}")
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            shapes.append(f"p{decoder.getPoint()}")
-        elif opcode == odb.dbWireDecoder.VIA:
-            shapes.append(f"v{decoder.getVia().getName()}")
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            shapes.append(f"t{decoder.getTechVia().getName()}")
-        elif opcode == odb.dbWireDecoder.RECT:
-            shapes.append(f"r{decoder.getRect()}")
-    wires.append(f"{net.getName()} {' '.join(shapes)}")
+    words = " ".join(f"{wire.getOpcode(i)}:{wire.getData(i)}" for i in range(wire.count()))
+    wires.append(f"{net.getName()} {words}")
 digest("wires", wires)
