@@ -5,6 +5,8 @@
 # A port register of a port group is a flop that an input port of the group reaches with no register
 # between, or that reaches an output port of the group with none between. Arrivals are the late
 # (max) arrivals of the clock's rising edge at the flops' clock pins, with the constraints' derates.
+# Over every register and bank clock pin, the earliest is the smallest early (min) arrival and the
+# latest the largest late (max) arrival, which bound the insertion delay that a chip tree sees.
 set corner $::env(REPORT_CORNER)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
@@ -52,8 +54,8 @@ proc flop_clock_pin {pin} {
   return [get_pins -quiet [get_full_name $cell]/CLK]
 }
 
-proc arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
+proc arrival {pin {kind max}} {
+  set value [get_property $pin arrival_${kind}_rise]
   if {$value eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
     puts "clock arrival: no arrival at [get_full_name $pin]"
     exit 1
@@ -137,15 +139,16 @@ foreach clock {clk ring_clk} {
   set high ""
   set count 0
   dict for {name pin} $::clock_pins($clock) {
+    set early [arrival $pin min]
     set value [arrival $pin]
     incr count
-    if {$low eq "" || $value < $low} { set low $value; set low_pin [get_full_name $pin] }
+    if {$low eq "" || $early < $low} { set low $early; set low_pin [get_full_name $pin] }
     if {$high eq "" || $value > $high} { set high $value; set high_pin [get_full_name $pin] }
   }
   if {$count == 0} {
     puts "clock arrival: no register clock pin on $clock"
     exit 1
   }
-  puts [format "clock %s %s every clock pin: earliest %.1f ps at %s, latest %.1f ps at %s, %d pins" \
+  puts [format "clock %s %s every clock pin: earliest %.1f ps (early) at %s, latest %.1f ps (late) at %s, %d pins" \
     $corner $clock $low $low_pin $high $high_pin $count]
 }
