@@ -94,8 +94,9 @@ then fill and GDS; about two hours at eight threads), builds each revision's lay
 and builds the compact derivative beside the base in a make of its own (`COMPACT_THREADS`, six by
 default). Each of the four configurations then gets `signoff run` with every group in both modes,
 `make own-checks` on its database and `signoff run --release`; the chains run side by side
-(`SIGNOFF_JOBS`, two, so that a detailed routing session of 20 to 26 GB and one sign-off step fit in
-47 GB; no two routing sessions run at once, whichever make starts them), every step writes its verdict to build/signoff/status/, and the last lines
+(`SIGNOFF_JOBS`, two; no two detailed routing sessions of 20 to 28 GB run at once, whichever make
+starts them, and the sign-off steps start only once every layout is built, so that the run fits
+47 GB), every step writes its verdict to build/signoff/status/, and the last lines
 list them all. `SIGNOFF_ARGS=--record` renews runs/signoff.csv in the first runs, which the release
 runs then compare with. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
 scan shift simulation of all nine chains in Icarus on the netlist written from the routed database,
