@@ -53,3 +53,17 @@ point is now in the link strip above pair 3 ((112.2, 102.6) um).
 
 The outline of C1 is kept as the derivative's: 175.608 x 117.180 um, 63.06% starting utilization
 (doc/plan.rst). C2's database goes on to global and detailed routing.
+
+C2 again, from a fresh clone of ``26b6c86``
+-------------------------------------------
+
+A fresh clone of ``26b6c86`` built C2's settings again at six threads, beside the clean-checkout
+run R7 (runs/r7_release.rst): floorplan, placement, tree and global route came out as in C2 at four
+threads (+13.09 ps setup and +7.82 ps hold after the tree, +5.42 ps and +3.69 ps after global route,
+TNS 0; 53.65% of M2, 43.45% of M3 and no overflow on any layer; region densities 64.0%, 55.7%,
+57.2% and 34.1%; IR estimate 1.75% on VDD and 2.34% on VSS). Its detailed route ran under a raised
+out-of-memory score so that the kernel would end it before R7's work, and it did so after 40 minutes
+(00:38 to 01:18 UTC), at 60% of the third pass, the first two having left 31,123 and 6,087
+violations; it held 22.1 GB, while R7's base sign-off and revision 1's patch ran beside it. The derivative has not yet been routed; ``make signoff`` now
+runs one detailed routing session at a time (ROUTER_LOCK), so that its route and the base's no
+longer meet.

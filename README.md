@@ -16,25 +16,27 @@ of the north edge, pixels in at the west edge and out at the east, drawn up to M
 
 **Release 1.0 is not yet shown from a clean checkout.** Release 1.0 is revision 2 (doc/interface.rst,
 Revisions). The base was signed off on R4 (commit `0260acb`) and both revisions on R5, built from
-R4's database; but R4's database does not come back from the same inputs, and no single
-clean-checkout `make signoff` has yet signed off the base and both revisions at one commit. The
-clean-checkout run R6 at `4bc48d5` (runs/r6_release.rst) stopped in the base's ECO stage: first on a
-path from the `scan_en` port (fixed in `dcbfe37`), and underneath that on two bank inputs whose hold
-at FF the routed wires left at -5.05 and -0.07 ps (estimates, typical-only bank model). The ECO stage
-now mends such endpoints with delay cells at the routed database. Continued in the same clone, the
-base then failed sign-off's slack check only: -14.5 ps of functional setup at SS on 18 paths from
-`scan_en`, which that ECO had been set to ignore; the ECO now times them, which has not been run. The figures in the table below are R4's and R5's.
+R4's database. Two clean-checkout runs followed (runs/r7_release.rst). R7 (`26b6c86`) signed off the
+base (SIGNOFF PASS, setup +7.7 ps at SS, hold +4.2 ps at FF, its `--release` run passing too) and
+revision 1 (SIGNOFF PASS, 163 instances added, none moved), and then lost revision 2's routing to the
+kernel's out-of-memory kill, since make ran a routing session beside three sign-off steps. R8, a
+fresh clone of `3a13b4f`, lost revision 1's routing the same way beside one sign-off step; `make
+signoff` now builds every layout before any sign-off step and runs one routing session at a time
+(`0745666`), and R8 went on in the same clone at that commit, which is no longer one clean-checkout
+run. The figures in the table below are R4's and R5's.
 
 The build now repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
-instances, cells, places and connections (runs/r6_repeat.txt). The revisions' [frozen] except lists
+instances, cells, places and connections (runs/r6_repeat.txt); the clean clones of R7 and R8 gave
+one detailed-routed base, wires included (runs/r7_repeat.txt), and equal sign-off figures and own
+checks for it. The revisions' [frozen] except lists
 are written at build time from each patch's change list.
 
 The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
 a quarter smaller) has its outline fixed at 175.608 x 117.180 um (63.06% starting utilization) after
 trials C1 and C2 (runs/c1_compact_trials.rst), which reached global route with no overflow and an IR
-estimate under 2.5% on each rail. It is not yet routed clean or signed off, so release 1.1 is not
-declared.
+estimate under 2.5% on each rail. Its first detailed route, run beside R7, was ended by the kernel
+to keep memory for R7. It is not yet routed or signed off, so release 1.1 is not declared.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
