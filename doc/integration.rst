@@ -121,14 +121,18 @@ has a small tree of its own in the south. Both must run whenever either reset is
 The pixel ports are synchronous with the view warper and the interleaver, so the chip's clock tree
 must balance the block's port registers with theirs. The block's port budgets (next section) count
 from the mean clock arrival at its port registers, and sign-off holds every port register within
-47 ps (5% of the period) of that mean. The figures below come from the sign-off run. ``make clock-arrival`` (flow/report_clock_arrival.tcl)
-measures the mean arrival at the pixel and at the link port registers and the earliest and latest
-clock pin, one corner a session, on a routed database and its sign-off parasitics; it has not yet run
-on a signed-off database, so those cells still read "not measured". On R6's tree database with the
-placement estimate it gave, at SS, 299.0 ps at the 349 pixel port registers and 299.9 ps at the
-1,619 link port registers (a trial of the script, not a hand-off figure). "All port registers" below
-is sign-off's own set: it counted 10,990 port registers in R4, nearly every register, which suggests
-that it counts those that ``scan_en`` reaches too; its definition was not read.
+47 ps (5% of the period) of that mean. ``make clock-arrival`` (flow/report_clock_arrival.tcl)
+measures, one corner a session, on a routed database and its sign-off run's parasitics: the mean late
+arrival of ``clk`` at the pixel port registers and at the link port registers (a port register is a
+flop that a port of the group reaches, or that reaches one, with no register between), and the
+earliest (early arrival) and latest (late arrival) of all register and bank clock pins. The figures
+below are from run R8 (runs/r7_release.rst, excerpts in runs/r8_clock_arrival.txt), on the base and
+on each revision; where the three differ, the cell gives base / revision 1 / revision 2. Arrivals
+include the constraints' derates and rest on the banks' typical-only model where a bank clock pin is
+named: the latest pin is a bank's ``rclk`` at every corner, so the latest figures are estimates.
+"All port registers" is sign-off's own set and figure from R4: it counted 10,990 port registers,
+nearly every register, which suggests that it counts those that ``scan_en`` reaches too; its
+definition was not read, and it was not measured again on R8.
 
 .. list-table::
    :header-rows: 1
@@ -138,30 +142,44 @@ that it counts those that ``scan_en`` reaches too; its definition was not read.
      - SS
      - TT
      - FF
-   * - ``clk``, mean at the pixel port registers (``s_axis``, ``m_axis``)
-     - not measured
-     - not measured
-     - not measured
-   * - ``clk``, mean at the link port registers (``rf``, ``wb``)
-     - not measured
-     - not measured
-     - not measured
-   * - ``clk``, mean at all port registers, the reference of the port budgets
+   * - ``clk``, mean at the pixel port registers (``s_axis``, ``m_axis``; 349 in the base and
+       revision 1, 352 in revision 2)
+     - 289.8 / 290.0 / 290.3 ps
+     - 226.8 / 226.9 / 227.1 ps
+     - 192.6 / 192.6 / 192.8 ps
+   * - ``clk``, largest distance of a pixel port register from that mean
+     - 15.9 / 16.1 / 16.4 ps
+     - 14.3 / 14.4 / 14.6 ps
+     - 13.8 / 13.9 / 14.1 ps
+   * - ``clk``, mean at the 1,619 link port registers (``rf``, ``wb``)
+     - 291.3 / 291.2 / 291.3 ps
+     - 227.9 / 227.8 / 227.9 ps
+     - 193.5 / 193.3 / 193.5 ps
+   * - ``clk``, largest distance of a link port register from that mean
+     - 31.3 / 31.2 / 31.3 ps
+     - 24.6 / 24.5 / 24.6 ps
+     - 21.1 / 21.0 / 21.1 ps
+   * - ``clk``, earliest register clock pin (early arrival), at
+       ``out.collect_beat[2].beat_pixels[89]``
+     - 223.0 / 223.2 / 223.2 ps
+     - 172.8 ps
+     - 145.4 / 145.4 / 145.3 ps
+   * - ``clk``, latest clock pin (late arrival), at ``banks.bank[6]`` ``rclk``
+     - 317.2 ps
+     - 248.6 ps
+     - 211.3 / 211.2 / 211.3 ps
+   * - ``clk``, mean at all port registers, sign-off's set (R4)
      - 266.5 ps
      - 207.5 ps
      - 175.3 ps
-   * - ``clk``, largest distance of a port register from that mean
+   * - ``clk``, largest distance of a port register from that mean, sign-off (R4)
      - 24.5 ps
      - 21.3 ps
      - 21.0 ps
-   * - ``clk``, earliest and latest register or bank clock pin
-     - 224.0 to 321.7 ps (late derate)
-     - not measured
-     - not measured
-   * - ``ring_clk``, mean at the ring port registers
-     - 129.8 ps
-     - 98.9 ps
-     - 81.8 ps
+   * - ``ring_clk``, mean at the ring port registers (66 in the base and revision 1, 69 in revision 2)
+     - 137.6 / 137.5 / 138.0 ps
+     - 105.4 / 105.3 / 105.7 ps
+     - 87.4 / 87.4 / 87.7 ps
 
 The insertion delay is capped at 350 ps at SS. The Liberty views carry the shortest and longest
 insertion delay of each clock, over every register and bank clock pin, as ``min_clock_tree_path`` and
