@@ -62,7 +62,7 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # before it gave, writes its verdict to build/signoff/status/, and the last step reads them all.
 # The compact derivative's chain runs beside the base's, in a make of its own (FLOW_VARIANT=compact)
 # at COMPACT_THREADS, so that the two flows together keep the cores busy without oversubscribing them.
-# Two jobs at a time: a detailed routing session holds 20 to 28 GB and a sign-off step up to about 16,
+# Two jobs at a time: a detailed routing session holds 20 to 28 GB and two sign-off steps up to 40,
 # and at four jobs a revision's routing beside three sign-off steps ran a 47 GB machine out of memory
 # (the kernel ended the route). Routing sessions also take one lock (ROUTER_LOCK, flow/flow.mk), and
 # no sign-off step starts before the last layout is built (below).
@@ -101,7 +101,7 @@ signoff-run-eco2: | signoff-run-eco1
 signoff-run-compact signoff-own-compact: compact-gds
 signoff-run-compact: | signoff-run-eco2
 # Every layout of the run is built before any sign-off step starts. A revision's incremental route
-# peaked at 28 GB, and beside one sign-off step (up to about 16 GB) and a report of 3 GB the kernel
+# peaked at 28 GB, and beside one sign-off step and a report of 3 GB the kernel
 # ended it on a 47 GB machine; the sign-off steps then run two at a time with no routing beside them.
 signoff_layout_base = gds
 signoff_layout_eco1 = eco1-layout

@@ -130,9 +130,9 @@ below are from run R8 (runs/r7_release.rst, excerpts in runs/r8_clock_arrival.tx
 on each revision; where the three differ, the cell gives base / revision 1 / revision 2. Arrivals
 include the constraints' derates and rest on the banks' typical-only model where a bank clock pin is
 named: the latest pin is a bank's ``rclk`` at every corner, so the latest figures are estimates.
-"All port registers" is sign-off's own set and figure from R4: it counted 10,990 port registers,
-nearly every register, which suggests that it counts those that ``scan_en`` reaches too; its
-definition was not read, and it was not measured again on R8.
+"All port registers" is sign-off's own set, from the clocks check of R8's sign-off runs: it
+counts nearly every register, which suggests that it counts those that ``scan_en`` reaches too; its
+definition was not read.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +168,15 @@ definition was not read, and it was not measured again on R8.
      - 317.2 ps
      - 248.6 ps
      - 211.3 / 211.2 / 211.3 ps
-   * - ``clk``, mean at all port registers, sign-off's set (R4)
-     - 266.5 ps
-     - 207.5 ps
-     - 175.3 ps
-   * - ``clk``, largest distance of a port register from that mean, sign-off (R4)
-     - 24.5 ps
-     - 21.3 ps
-     - 21.0 ps
+   * - ``clk``, mean at all port registers, sign-off's set (10,990, 11,020 and 11,031), the
+       reference of the port budgets
+     - 264.6 / 264.7 / 264.8 ps
+     - 206.0 / 206.1 / 206.2 ps
+     - 174.0 / 174.1 / 174.1 ps
+   * - ``clk``, largest distance of a port register from that mean, sign-off
+     - 24.2 / 24.2 / 24.3 ps
+     - 20.4 / 20.3 / 20.4 ps
+     - 20.3 / 20.2 / 20.1 ps
    * - ``ring_clk``, mean at the ring port registers (66 in the base and revision 1, 69 in revision 2)
      - 137.6 / 137.5 / 138.0 ps
      - 105.4 / 105.3 / 105.7 ps
@@ -455,10 +456,10 @@ tree keeps its structure, with any new flop on an existing leaf.
      - ``build/eco2/layout/6_final.odb``
      - ``build/views/eco2``
 
-Both revisions are signed off on their own configurations (run R5). Against the base they change
-the timing little: setup at SS is +10.5 ps in revision 1 and +12.0 ps in revision 2 (+12.1 ps in the
-base), hold at FF +4.9 and +3.8 ps, and the port registers stay within 23.4 and 23.0 ps of their mean
-arrival. Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
+Both revisions are signed off on their own configurations (run R8, on its base; earlier R5 on
+R4's). Against the base they change the timing little: setup at SS is +9.0 ps in revision 1 and
++6.6 ps in revision 2 (+7.7 ps in the base), hold at FF +4.2 ps in all three, and the port registers
+stay within 24.2 and 24.3 ps of their mean arrival at SS. Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
 
 ``make views`` builds the three folders, and each is remade when its database changes. A database
 that is missing is built first, through the flow and the ECO stages. Every folder holds the same set

@@ -154,6 +154,18 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 routing violations; drc passes
      - 69,115 routed (base)
      - 46.92% starting
+   * - R8
+     - 3a13b4f clean clone, make signoff; continued in the same clone at 0745666 after revision 1's
+       route was ended by the out-of-memory kill
+     - base, revision 1 and revision 2: SIGNOFF PASS, own checks 6 of 6, --release: see
+       r7_release.rst
+     - +7.7 / +9.0 / +6.6 at SS (sign-off)
+     - 0
+     - +4.2 ps at FF, each
+     - 0
+     - 0 routing violations; drc passes
+     - 69,115 / 69,234 / 69,353 routed
+     - 46.92% starting
    * - C1
      - b72d732, compact derivative, working checkout, 6 threads
      - global route
@@ -175,5 +187,5 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 63,742 synthesized, 657 hold cells after the tree
      - 63.06% starting
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R4 and of both R5 revisions are in `signoff.csv`, its worst paths in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R8 (base and both revisions) are in `signoff.csv`; R4's worst paths are in `meshwork_thf_route_paths.txt` and its picture in `meshwork_thf_route.png`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

@@ -66,3 +66,97 @@ Started 02:08 UTC at ``SIGNOFF_THREADS=7``, two jobs and the routing lock of ``3
   changes the Makefile and the README only; every stage's stamp held) and ``make signoff`` ran again
   from 04:03: revision 1's route from its patch on, revision 2's layout, and all nine sign-off steps
   afresh.
+
+R8, the second ``make signoff`` at ``0745666``
+----------------------------------------------
+
+From 04:03 UTC, every sign-off step after the last layout, two at a time; no step was killed. The
+machine's use, sampled every 30 s, peaked at 40.0 GB while revision 1 routed (its session alone held
+28.2 GB) and at 43.3 GB with two sign-off steps and a clock arrival report side by side, so two
+sign-off steps can take as much as one routing session.
+
+- Revision 1: the patch as in R7 (163 added, 139 reused, 44 removed, 0 moved); incremental route
+  493, 12 and 0 violations in its repair passes (peak 28.2 GB); 9 swaps; GDS.
+- Revision 2: 127 added (59 freed gates reused), 8 removed, 0 moved, 369 nets routed again; 0
+  swaps; GDS at about 04:48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base ``meshwork_thf``
+     - Revision 1 ``meshwork_thf_eco1``
+     - Revision 2 ``meshwork_thf_eco2``
+   * - ``signoff run --record``
+     - SIGNOFF PASS meshwork_thf: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults, record
+     - SIGNOFF PASS meshwork_thf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+       record
+     - SIGNOFF PASS meshwork_thf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+       record
+   * - ``make own-checks``
+     - own-checks: 6 passed, 0 failed
+     - own-checks: 6 passed, 0 failed
+     - own-checks: 6 passed, 0 failed
+   * - ``signoff run --release``
+     - SIGNOFF PASS meshwork_thf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - SIGNOFF PASS meshwork_thf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - SIGNOFF PASS meshwork_thf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - setup at SS (worst path)
+     - +7.7 ps, ``scan_en`` to ``mover.old[1][7]/SE`` (R4: +12.1)
+     - +9.0 ps, the same path (R5: +10.5)
+     - +6.6 ps, the same path (R5: +12.0)
+   * - hold at FF (worst path)
+     - +4.2 ps, ``rf_data[156]`` to ``mover.refill_data[1][278]/D`` (R4: +2.9)
+     - +4.2 ps, the same path (R5: +4.9)
+     - +4.2 ps, the same path (R5: +3.8)
+   * - instances added, moved ([frozen])
+     -
+     - 163 added, 44 removed, 0 resized, 0 moved, 1,230 nets rerouted (R5: 164 added, 0 moved)
+     - 127 added, 8 removed, 0 resized, 0 moved, 824 nets rerouted (R5: 126 added, 0 moved)
+   * - routed standard cells (own check)
+     - 69,115 (R4: 69,213)
+     - 69,234
+     - 69,353
+   * - power at TT, workload
+     - 118.2 mW (R4: 118.1)
+     - 118.3 mW
+     - 118.3 mW
+   * - IR drop, VDD / VSS (estimate: bank model)
+     - 1.63% / 1.56% (R4: 1.63% / 1.57%)
+     - 1.63% / 1.56%
+     - 1.63% / 1.56%
+   * - insertion at SS, latest pin (own check)
+     - 317.2 ps (R4: 321.7 ps, sign-off)
+     - 317.1 ps
+     - 317.2 ps
+   * - port-register skew at SS (sign-off)
+     - 24.2 ps (R4: 24.5)
+     - 24.2 ps
+     - 24.3 ps
+   * - worst slew (sign-off, SS)
+     - 316.5 ps of 320 (R4: 318.3)
+     - 316.5 ps
+     - 316.5 ps
+   * - coverage, lines and branches
+     - 99.8%, 99.5%
+     - 100%, 100%
+     - 100%, 100%
+
+Setup is 3.4 to 5.4 ps below R4's and R5's: in every configuration the worst path now starts at
+``scan_en``, whose paths the ECO stage repairs down to its 15 ps margin in the flow's own view
+(+8.9 ps there after the swaps), and sign-off reads them 1.2 ps lower in the base. The database is
+not R4's (R6 found that R4's does not come back from its inputs), so no path-by-path comparison
+was made. Hold at FF gained 1.3 ps in the base and lost 0.7 ps in revision 1; the worst hold
+endpoint is no longer a bank input. Every figure
+that rests on a bank pin rests on the typical-only model and is an estimate.
+
+The clock arrival figures of doc/integration.rst were made by ``make clock-arrival`` on these three
+databases and their sign-off parasitics (``r8_clock_arrival.txt``); the base's were taken from the
+parasitics of R8's first sign-off run, whose figures the second run repeated exactly.
+
+**What R8 is.** One fresh clone, built with ``make signoff`` twice: at ``3a13b4f`` from synthesis
+to the base's sign-off, and at ``0745666`` (Makefile and README only; every stage's stamp held)
+for the revisions' layouts from revision 1's route on and all nine sign-off steps. It is therefore
+not the single clean-checkout run that release 1.0 asks for, though every stage that it kept was
+built in that clone at a commit whose flow inputs equal the later one's.

@@ -23,7 +23,7 @@ kernel's out-of-memory kill, since make ran a routing session beside three sign-
 fresh clone of `3a13b4f`, lost revision 1's routing the same way beside one sign-off step; `make
 signoff` now builds every layout before any sign-off step and runs one routing session at a time
 (`0745666`), and R8 went on in the same clone at that commit, which is no longer one clean-checkout
-run. The figures in the table below are R4's and R5's.
+run. The figures in the table below are R8's, where the table names it.
 
 The build now repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
@@ -43,18 +43,18 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 
 | Target (specification) | Limit | Measured, base and revisions | Run, commit | Compact derivative (trials C1, C2) |
 |---|---|---|---|---|
-| Core clock | 943 ps | setup +12.1 ps at SS, hold +2.9 ps at FF (sign-off, extracted; the hold path ends at a bank: estimate) | R4, 0260acb | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
-| Throughput | 128 cycles a tile | 128.00 cycles (`bench_tile_cycles`) | R4 | the same RTL and bench as revision 2, whose run gave 128 cycles (R5); not run under the derivative's configuration |
-| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized, 69,213 routed (2,115 hold delay cells) | R4 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
-| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R4 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
-| Insertion delay | at most 350 ps | 321.7 ps at the latest bank clock pin (SS, late derate) | R4 | not measured |
-| Port-register skew | 5% of the period | 24.5 ps at SS from the mean, 0 of 10,990 port registers over 47.15 ps | R4 | not measured |
-| SLVT share | at most 28% of cells | 3.82% of cells on the routed design | R4 | not measured |
-| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.57% on VSS (bank currents from their typical-only model: estimate) | R4 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% | R4 | the same RTL and bench as revision 2; not run under the derivative's configuration |
-| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS | R4 | not needed: both ECOs are in its RTL |
-| ECO 1 (revision 1) | at most 300 instances added or moved | 164 added (138 freed gates reused in place), 0 moved; setup +10.5 ps at SS, hold +4.9 ps at FF | R5 | in its RTL |
-| ECO 2 (revision 2) | at most 300 instances added or moved | 126 added (60 reused), 0 moved; setup +12.0 ps at SS, hold +3.8 ps at FF | R5 | in its RTL |
+| Core clock | 943 ps | setup +7.7 / +9.0 / +6.6 ps at SS, hold +4.2 / +4.2 / +4.2 ps at FF (base / revision 1 / revision 2; sign-off, extracted) | R8, 0745666 | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
+| Throughput | 128 cycles a tile | 128 cycles (`bench_tile_cycles`), each configuration | R8 | the same RTL and bench as revision 2, whose run gave 128 cycles (R8); not run under the derivative's configuration |
+| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized; 69,115 / 69,234 / 69,353 routed (1,361 hold delay cells in the base) | R8 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R8 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
+| Insertion delay | at most 350 ps | 317.2 / 317.1 / 317.2 ps at the latest bank clock pin (own check, SS; bank pin: estimate) | R8 | not measured |
+| Port-register skew | 5% of the period | 24.2 / 24.2 / 24.3 ps at SS from the mean, none of 10,990 / 11,020 / 11,031 port registers over 47.15 ps | R8 | not measured |
+| SLVT share | at most 28% of cells | 4.40% / 4.41% / 4.41% of cells on the routed design | R8 | not measured |
+| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.56% on VSS in each configuration (bank currents from their typical-only model: estimate) | R8 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (base), 100% and 100% (both revisions) | R8 | the same RTL and bench as revision 2; not run under the derivative's configuration |
+| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS (not measured again on R8) | R4 | not needed: both ECOs are in its RTL |
+| ECO 1 (revision 1) | at most 300 instances added or moved | 163 added (139 freed gates reused in place), 44 removed, 0 moved | R8 | in its RTL |
+| ECO 2 (revision 2) | at most 300 instances added or moved | 127 added (59 reused), 8 removed, 0 moved | R8 | in its RTL |
 
 ## Layout of the repository
 
