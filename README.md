@@ -8,7 +8,7 @@ closed at 943 ps (1.06 GHz).
 
 ![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the routed design of run R4 (runs/README.rst), whose figures the table gives: twelve
+The picture is the routed base of run R8 (runs/r7_release.rst), whose figures the table gives: twelve
 `fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
 of the north edge, pixels in at the west edge and out at the east, drawn up to M4.
 
