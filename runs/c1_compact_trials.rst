@@ -67,3 +67,27 @@ out-of-memory score so that the kernel would end it before R7's work, and it did
 violations; it held 22.1 GB, while R7's base sign-off and revision 1's patch ran beside it. The derivative has not yet been routed; ``make signoff`` now
 runs one detailed routing session at a time (ROUTER_LOCK), so that its route and the base's no
 longer meet.
+
+C2 routed (the same clone, at ``3a13b4f``)
+------------------------------------------
+
+The clone took ``3a13b4f`` (make's routing lock; every stage's stamp held) and ran ``make gds
+FLOW_VARIANT=compact FLOW_THREADS=6`` from 05:33 UTC, beside the last sign-off step of R8 only.
+
+- Detailed routing: 31,123, 6,087, 5,151, 345, 22 and 0 violations over its passes, 53.7 minutes
+  at six threads, peak 22.1 GB.
+- ECO stage on the routed, extracted design: setup -21.2 ps at SS (TNS -74.5 ps), hold +0.7 ps at
+  FF, 42 pins over their slew limit. 204 paths were below the 15 ps margin; 591 LVT cells took their
+  SLVT twins in one round, after which setup read +15.2 ps with TNS 0. One endpoint under the 2 ps
+  hold margin (``banks.bank[4]`` ``raddr_in[5]``, +0.7 ps, an estimate on the bank model) took an
+  ``HB1xp67``.
+- **Slew: 41 pins stay over the 320 ps limit**, all loads of one net: ``net8234``, driven by the
+  placement repair's buffer ``place8235`` (``BUFx6f``, swapped to its SLVT twin by the ECO) with 56
+  loads, reaching 384.0 ps at SS on the extracted wires (report_check_types on the ECO's SPEF). The
+  flow's repair, which works on estimated wires with a 10% slew margin, left the net within its
+  limit; the routed wires on the denser core are longer than that estimate. The ECO stage swaps
+  thresholds only, so it cannot split the net. The base's worst slew in R8 is 316.5 ps, also close
+  to the limit, on another pin.
+- What comes next, at the cause: the derivative's repairs before routing need a wider slew margin or
+  a fanout bound, so that such a net is split while cells can still move (a derivative's setting, so
+  the base keeps its signed-off settings); that reruns the derivative from placement.
