@@ -36,7 +36,10 @@ The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 di
 a quarter smaller) has its outline fixed at 175.608 x 117.180 um (63.06% starting utilization) after
 trials C1 and C2 (runs/c1_compact_trials.rst), which reached global route with no overflow and an IR
 estimate under 2.5% on each rail. Its first detailed route, run beside R7, was ended by the kernel
-to keep memory for R7. It is not yet routed or signed off, so release 1.1 is not declared.
+to keep memory for R7; the second routed C2 with 0 violations, and its ECO stage brought setup to
++15.2 ps in the flow's view, but 41 loads of one 56-load net stay over the 320 ps slew limit (384 ps
+at SS), which the threshold-swap ECO cannot mend. It is not signed off, so release 1.1 is not
+declared.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
