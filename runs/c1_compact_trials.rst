@@ -91,3 +91,24 @@ FLOW_VARIANT=compact FLOW_THREADS=6`` from 05:33 UTC, beside the last sign-off s
 - What comes next, at the cause: the derivative's repairs before routing need a wider slew margin or
   a fanout bound, so that such a net is split while cells can still move (a derivative's setting, so
   the base keeps its signed-off settings); that reruns the derivative from placement.
+
+C2's first sign-off run
+-----------------------
+
+ECO routing of the one delay cell ended with 4 and then 0 violations; GDS at 06:57 UTC. ``signoff
+run signoff/meshwork_thf_compact.toml -j 14 --out build/signoff/compact`` on that database (not a
+recording run), in the same clone:
+
+    SIGNOFF FAIL meshwork_thf_compact (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- electrical: slew 40 pins over at SS and TT and 41 at FF, worst ``_085690_/A`` 374.4 ps at SS
+  (393.0 ps at FF) against 320 ps: the loads of ``net8234`` above. Capacitance passes.
+- record: ``runs/signoff.csv has no row for meshwork_thf_compact``, since no recording run of the
+  derivative has been made.
+- Passing, with their figures: setup +26.3 ps at SS (``scan_en`` to ``in.spare_data[44]/SE``), hold
+  +1.9 ps at FF into ``banks.bank[4]`` ``raddr_in[1]`` (a bank input: estimate); IR drop 1.53% on
+  VDD at ``clk_bank_12_buffer`` and 1.12% on VSS (bank currents from the typical-only model:
+  estimate); port-register skew 26.9 ps at SS; die 20,577.7 um² against at most 20,582.5; 68,015
+  placed cells, 66.97% utilization; 0 router violations and drc passing; power 117.6 mW at TT;
+  bench 128 cycles a tile; lines and branches 100%; mutants 100% and 95%.
+- The own checks were not run on this database.

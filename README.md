@@ -38,8 +38,10 @@ trials C1 and C2 (runs/c1_compact_trials.rst), which reached global route with n
 estimate under 2.5% on each rail. Its first detailed route, run beside R7, was ended by the kernel
 to keep memory for R7; the second routed C2 with 0 violations, and its ECO stage brought setup to
 +15.2 ps in the flow's view, but 41 loads of one 56-load net stay over the 320 ps slew limit (384 ps
-at SS), which the threshold-swap ECO cannot mend. It is not signed off, so release 1.1 is not
-declared.
+at SS), which the threshold-swap ECO cannot mend. Its first sign-off run fails electrical on those
+pins and record (no recording run yet), with the other 27 checks passing (setup +26.3 ps at SS,
+hold +1.9 ps at FF, IR 1.53% and 1.12%: runs/c1_compact_trials.rst). It is not signed off, so
+release 1.1 is not declared.
 
 The RTL was frozen at commit `cac8b8c` and changed since only where a report asked for it
 (doc/plan.rst, RTL freeze).
