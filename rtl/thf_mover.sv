@@ -132,6 +132,8 @@ module thf_mover
   logic        tile_active;
   logic        flush_pending;
   logic        flushing;
+  logic        flush_after_tile;
+  logic        flush_holds_tiles;
   logic        requested_is_target;
   logic        reload;
   logic        flush_start;
@@ -150,10 +152,15 @@ module thf_mover
                              & (tile_width == target_width)
                              & (tile_height == target_height);
   assign flush_busy = flush_pending | flushing;
-  assign reload = tile_request & ~requested_is_target & ~flush_busy;
+
+  // A flush is ordered after an in-frame tile whose first beat was accepted before it arrived
+  // (flush_after_tile): that tile's reload and grant go on, and the flush starts once it has passed
+  // the lanes. A tile accepted later waits for the flush and reloads.
+  assign flush_holds_tiles = flushing | (flush_pending & ~flush_after_tile);
+  assign reload = tile_request & ~requested_is_target & ~flush_holds_tiles;
 
   // a tile can still be taken in the cycle of a registered grant, so a flush waits for it
-  assign flush_start = flush_pending & ~tile_active & ~tile_start & ~tile_grant;
+  assign flush_start = flush_pending & ~flush_after_tile & ~tile_active & ~tile_start & ~tile_grant;
   assign target_load = tile_start | flush_start | reload;
 
   assign next_x = target_x + 7'd1;
@@ -369,7 +376,7 @@ module thf_mover
       tile_grant <= 1'b0;
     end else begin
       target_ready <= target_valid & ~settling & ((~want_in_tile | (held_matches & complete)) == '1);
-      tile_grant <= tile_request & requested_is_target & target_ready & ~flush_busy & ~target_load;
+      tile_grant <= tile_request & requested_is_target & target_ready & ~flush_holds_tiles & ~target_load;
     end
   end
 
@@ -827,8 +834,15 @@ module thf_mover
     if (reset) begin
       flush_pending <= 1'b0;
       flushing <= 1'b0;
+      flush_after_tile <= 1'b0;
       mover_idle <= 1'b1;
     end else begin
+      // tile_request stays up in the cycle of tile_start, when the tile has already started
+      if (flush_request & tile_request & ~tile_start) begin
+        flush_after_tile <= 1'b1;
+      end else if (tile_start) begin
+        flush_after_tile <= 1'b0;
+      end
       if (flush_request) begin
         flush_pending <= 1'b1;
       end else if (flush_start) begin
