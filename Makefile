@@ -60,8 +60,9 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # make -j, so that the base's sign-off runs while the revisions' layouts are built; the runs that
 # record go one after another, since they write one file. Every step goes ahead whatever the one
 # before it gave, writes its verdict to build/signoff/status/, and the last step reads them all.
-# The compact derivative's chain runs beside the base's, in a make of its own (FLOW_VARIANT=compact)
-# at COMPACT_THREADS, so that the two flows together keep the cores busy without oversubscribing them.
+# The compact derivative is not part of release 1.0 and joins only when asked for
+# (SIGNOFF_TARGETS='base eco1 eco2 compact'). Its chain then runs beside the base's, in a make of its
+# own (FLOW_VARIANT=compact) at COMPACT_THREADS.
 # Two jobs at a time: a detailed routing session holds 20 to 28 GB and two sign-off steps up to 40,
 # and at four jobs a revision's routing beside three sign-off steps ran a 47 GB machine out of memory
 # (the kernel ended the route). Routing sessions also take one lock (ROUTER_LOCK, flow/flow.mk), and
@@ -69,7 +70,7 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 SIGNOFF_JOBS ?= 2
 COMPACT_THREADS ?= 6
 SIGNOFF_STATUS = build/signoff/status
-SIGNOFF_TARGETS = base $(ECO_REVISIONS:%=eco%) compact
+SIGNOFF_TARGETS ?= base $(ECO_REVISIONS:%=eco%)
 signoff_config_base = $(SIGNOFF_CONFIG)
 signoff_config_eco1 = signoff/meshwork_thf_eco1.toml
 signoff_config_eco2 = signoff/meshwork_thf_eco2.toml

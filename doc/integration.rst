@@ -116,7 +116,9 @@ Clocks
 
 ``clk`` (943 ps) enters at the middle of the south edge, where a trunk carries it to the centre of
 the core and a balanced tree reaches every register. ``ring_clk`` (10 ns, asynchronous to ``clk``)
-has a small tree of its own in the south. Both must run whenever either reset is asserted.
+has a small tree of its own in the south. Both must run whenever either reset is asserted. ``clk``
+runs at least 1.5 times as fast as ``ring_clk`` (10.6 times at the rated clocks). Outside a reset
+either clock may stop, and a commit or snapshot then stays pending until ``clk`` runs again.
 
 The pixel ports are synchronous with the view warper and the interleaver, so the chip's clock tree
 must balance the block's port registers with theirs. The block's port budgets (next section) count
@@ -296,8 +298,9 @@ A start-up that keeps these rules runs in this order:
 
 A core reset alone clears the active and staged configuration to their reset values and keeps the
 shadow registers, so the last values written over the ring take effect again only after another
-commit. A ring reset alone keeps the active configuration only while ``clk`` runs at least 1.5 times
-as fast as ``ring_clk`` (10.6 times in the functional mode).
+commit. A ring reset alone keeps the active configuration. After a ring reset alone the shadow
+registers hold their reset values and the next commit copies all of them, so software writes every
+shadow register (0x02 to 0x08) again before that commit.
 
 Configuration ring
 ------------------
@@ -363,7 +366,8 @@ third byte.
      - ``TILE_COUNT``
      - R
      - 0
-     - tiles started, low and high byte
+     - tiles started (inside the frame or not), low and high byte; a tile counts when its first beat
+       leaves the input for the lanes, so a reload tile counts once its window is loaded
    * - 0x12, 0x13
      - ``TEMPORAL_COUNT``
      - R
@@ -386,14 +390,20 @@ third byte.
      - bit 0 ``TLAST``, bit 1 ``VECTOR``, bit 2 ``TILE`` (sticky errors), bit 3 flush busy, bit 4 idle
 
 Registers 0x02 to 0x08 are shadow registers on ``ring_clk``, and a read returns the shadow value. To
-change the configuration, write the shadow registers, then write ``CONTROL`` with ``COMMIT`` (0x01)
-and read ``CONTROL`` until bit 0 is clear. The new values take effect at the next tile start, and
+change the configuration, read ``CONTROL`` until bit 0 is clear, write the shadow registers, then
+write ``CONTROL`` with ``COMMIT`` (0x01) and read ``CONTROL`` until bit 0 is clear. The new values take effect at the next tile start, and
 every pixel of a tile uses one configuration. A write to a shadow register while a commit is pending
 is ignored, and its packet returns the unchanged value. ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` should
 change only while the window is empty, after a ``FLUSH`` commit or a core reset.
 
-To read the counters, write ``CONTROL`` with ``SNAPSHOT`` (0x04), read ``CONTROL`` until bit 2 is
-clear, then read 0x10 to 0x18. The counters wrap at 16 bits and clear on a core reset.
+To write the window back, read ``CONTROL`` until bit 0 is clear, write ``CONTROL`` with ``FLUSH``
+(0x02), read ``CONTROL`` until bit 0 is clear, then snapshot until flush busy is clear and idle is set.
+A ``CONTROL`` write while a commit or snapshot of its kind is pending, or on the edge at which the
+pending one completes, is ignored and cannot be told from an accepted one, which is why each step
+first reads the pending bit clear.
+
+To read the counters, read ``CONTROL`` until bit 2 is clear, write ``CONTROL`` with ``SNAPSHOT``
+(0x04), read ``CONTROL`` until bit 2 is clear, then read 0x10 to 0x18. The counters wrap at 16 bits and clear on a core reset.
 
 ``FILL_CONFIDENCE`` exists in revision 2 only. A hole inside the frame is then filled from the
 background when the word's confidence is at least this value, and otherwise from its tile row. The

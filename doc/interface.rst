@@ -252,8 +252,10 @@ new tile and its successor do not read, keeps those that they do, loads the rest
 starts, and the input stalls for that time.
 
 After the last tile of a frame, the block writes back the window without waiting for another tile. A
-flush (``CONTROL`` below) writes back the whole window once the current tile has passed the lanes, and
-leaves it empty, so that the next tile is a reload. A stream ends with a flush, or with the last tile of
+flush (``CONTROL`` below) writes back the whole window once every tile whose first beat was accepted
+before the flush reached the ``clk`` side has passed the lanes, and leaves it empty. Such a tile still
+loads its window if it is a reload. A tile whose first beat is accepted later waits for the write-back
+and is a reload. A stream ends with a flush, or with the last tile of
 a frame, when the frame buffer must hold its result.
 
 **Refill requests** ask for one beat at ``rf_req_addr`` each. The agent answers every accepted request
@@ -285,10 +287,11 @@ Throughput
 In a raster stream of tiles (each tile the eastern neighbour of the one before, or the first tile of
 the next tile row or view), with the output always ready, write-backs accepted and refill requests
 answered within 40 cycles, the block accepts one tile every 128 cycles, including tile-row and view
-turns. The first tile of a stream is a reload. Its first beat is accepted at once and the rest wait for
-the window, so the rate is counted from the start of the second tile (the acceptance of its first
+turns. The first tile of a stream is a reload. Its first three beats are accepted at once and the rest
+wait for the window, so the rate is counted from the start of the second tile (the acceptance of its first
 beat) on. A reload stalls the input for about 140 cycles plus the agent's latency. Output backpressure
-stalls the input once the output buffers are full, and never stops the update of the background.
+stalls the input once the output buffers are full, after 35 beats (32 in the output buffers and 3 in
+the input buffer), and never stops the update of the background.
 
 Configuration ring
 ------------------
@@ -369,7 +372,8 @@ An address that holds no register reads as zero and ignores writes.
      - ``TILE_COUNT``
      - R
      - 0
-     - tiles started (inside the frame or not), low and high byte
+     - tiles started (inside the frame or not), low and high byte; a tile counts when its first beat
+       leaves the input for the lanes, so a reload tile counts once its window is loaded
    * - 0x12, 0x13
      - ``TEMPORAL_COUNT``
      - R
@@ -399,8 +403,11 @@ block's output unspecified, though it keeps accepting and sending tiles.
 The commit-pending bit then stays set until the ``clk`` side has copied every shadow register into its
 staging register and the four-phase handshake has returned to idle, which takes less than 10 ring cycles
 at the functional clock ratio when no core reset holds the commit (Resets below). The packet that writes
-``CONTROL`` returns the pending bits as they are after the write. A write to a shadow register while a
-commit is pending is ignored, and the packet returns the unchanged value. The staged configuration
+``CONTROL`` returns the pending bits as they are after the write. A write on the edge at which the
+pending one completes is ignored too, and returns the bit clear. An ignored write cannot be told from
+an accepted one, so software writes ``COMMIT``, ``FLUSH`` or ``SNAPSHOT`` only once it has read that
+pending bit clear. A write to a shadow register while a commit is pending is ignored, and the packet
+returns the unchanged value. The staged configuration
 becomes active at the next tile start and stays with that tile to the end of the pipeline, so every
 pixel of a tile uses one configuration. ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` should be changed only
 while the window is empty, after a flush or a core reset.
@@ -408,15 +415,17 @@ while the window is empty, after a flush or a core reset.
 **Snapshot.** Writing ``SNAPSHOT`` copies the four counters and ``STATUS`` from the ``clk`` side into
 registers 0x10 to 0x18 by a second four-phase handshake. Snapshot pending stays set until they are
 copied. The counters wrap at 16 bits and clear on a core reset. Bit 4 (idle) means that no pixel is in
-the block and every write-back has been accepted.
+the block, every write-back has been accepted, and every refill that the window needs has been
+answered.
 
 Resets
 ------
 
 Each reset pin passes a two-stage synchronizer in its own clock domain and in the other one. Both
-clocks must run during a reset. A ring reset alone keeps the active configuration only while ``clk``
-runs at least 1.5 times as fast as ``ring_clk`` (10.6 times in functional mode), because the ``clk``
-side must see the reset before the ring side drops its request.
+clocks must run during a reset. ``clk`` runs at least 1.5 times as fast as ``ring_clk`` (10.6 times
+at the rated clocks). Outside a reset either clock may stop, and a commit or snapshot then stays
+pending until ``clk`` runs again. A ring reset alone keeps the active configuration because at that
+ratio the ``clk`` side sees the reset before the ring side drops its request.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +437,8 @@ side must see the reset before the ring side drops its request.
    * - ``rst_n`` alone
      - 4 ``ring_clk`` cycles
      - pipeline, output buffers, window state (unwritten data is lost), mover, active and staged
-       configuration (to reset values), counters, ``STATUS``, and the ``clk`` side of both handshakes
+       configuration (to reset values), counters, the ``STATUS`` errors and flush busy (idle then reads
+       1), and the ``clk`` side of both handshakes
      - shadow registers, ring registers 0x10 to 0x18, pending commits and snapshots (held, see
        below), the banks' contents (not used again)
    * - ``ring_rst_n`` alone
@@ -453,7 +463,9 @@ held snapshot copies the counters and ``STATUS`` as the reset left them. A commi
 before the reset reached the ring side is cleared by the reset, like any earlier one. A ring reset,
 alone or with ``rst_n``, drops pending and held commits and snapshots and clears both pending bits. A
 commit whose copy into the staging register was made before a ring reset alone still becomes active at
-the next tile start.
+the next tile start. After a ring reset alone the shadow registers hold their reset values and the next
+commit copies all of them, so software writes every shadow register (0x02 to 0x08) again before that
+commit.
 
 **Ports during reset.** While the logic behind a port is in reset, the port accepts no transfer: its
 ready and valid outputs are cleared from the synchronizer's second stage, one cycle before the rest of
@@ -497,8 +509,8 @@ Requests that meet
      - ignored
    * - a commit at the first beat of a tile
      - the tile uses the configuration that was active when its first beat was accepted
-   * - ``FLUSH`` while a tile is in progress
-     - the tile completes, then the window is written back
+   * - ``FLUSH`` after a tile's first beat was accepted
+     - the tile completes, then the window is written back; flush busy stays set until then
    * - ``rst_n`` with refill requests outstanding
      - the agent drops them with the block; no stale answer arrives after reset
 

@@ -182,8 +182,10 @@ collides with a half that the last tile reads, and the turn becomes a reload.
 The write-back reader keeps four eviction slots of one row each behind the write-back register. A slot
 reads its eight words in the free cycles of their banks whether the link is stalled or not, and 18 cycles
 are enough to issue four slots and read them, with the lanes taking each bank up to three times. After a
-write-back stall of 18 cycles or more, the held beat and the next rows of its beat column, up to four,
-therefore leave on consecutive cycles while ``wb_ready`` stays high.
+write-back stall of 18 cycles or more, the held beat and up to four more beats therefore leave on
+consecutive cycles while ``wb_ready`` stays high. The slots are shared, so those beats are the next rows
+of the held beat's column or of another column written back at the same time (a reload's write-back
+beside a strip write-back, for example).
 
 Throughput
 ----------
@@ -495,10 +497,10 @@ macros.
 
 The lanes sit under the middle so that the farthest bank is about 62 um away sideways rather than 124.
 Soft blockages cover the channel mouths, where the buses turn out of the channels, to keep cells from
-crowding the turns. Whitespace is left around the depth gate in the lanes and around the ring registers,
-where the two ECOs land. An ECO placer needs runs of free sites next to the changed logic (Trojan
-Insertion versus Layout Defenses for Modern ICs, Security Metrics), so those regions get a partial
-placement blockage that keeps their density low.
+crowding the turns. Otherwise the core is placed at one density, and no region is reserved for the
+ECOs. An ECO placer needs free sites next to the changed logic (Trojan Insertion versus Layout
+Defenses for Modern ICs, Security Metrics), and the ECO cells are legalized into the free sites that
+the base's utilization leaves there.
 
 Power grid and IR drop
 ----------------------
@@ -586,7 +588,7 @@ proved equivalent to its RTL patch and signed off again with the same limits.
    * - 1
      - insertion needs the incoming depth to exceed the stored depth by four codes, unless the stored
        confidence is zero
-     - the G stage of both lanes, using the 50 ps reserve and the whitespace by the depth gate
+     - the G stage of both lanes, using the 50 ps reserve and the free sites by the depth gate
    * - 2
      - temporal fill only where the confidence reaches a new 3-bit ring field (reset value 1), else the
        spatial fallback

@@ -97,9 +97,10 @@ database, and the floorplan check on a damaged copy, which must fail.
 trees, global and detailed routing, an ECO stage that repairs setup and slew on the routed database by
 swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, and mends the
 few endpoints that routing leaves under the hold margin with a delay cell each, routed incrementally,
-then fill and GDS; about two hours at eight threads), builds each revision's layout from the database before it,
-and builds the compact derivative beside the base in a make of its own (`COMPACT_THREADS`, six by
-default). Each of the four configurations then gets `signoff run` with every group in both modes,
+then fill and GDS; about two hours at eight threads), and builds each revision's layout from the
+database before it. The compact derivative joins only when asked for (`SIGNOFF_TARGETS='base eco1 eco2
+compact'`), in a make of its own beside the base (`COMPACT_THREADS`, six by default). Each
+configuration then gets `signoff run` with every group in both modes,
 `make own-checks` on its database and `signoff run --release`; the chains run side by side
 (`SIGNOFF_JOBS`, two; no two detailed routing sessions of 20 to 28 GB run at once, whichever make
 starts them, and the sign-off steps start only once every layout is built, so that the run fits
