@@ -287,11 +287,22 @@ Throughput
 In a raster stream of tiles (each tile the eastern neighbour of the one before, or the first tile of
 the next tile row or view), with the output always ready, write-backs accepted and refill requests
 answered within 40 cycles, the block accepts one tile every 128 cycles, including tile-row and view
-turns. The first tile of a stream is a reload. Its first three beats are accepted at once and the rest
-wait for the window, so the rate is counted from the start of the second tile (the acceptance of its first
-beat) on. A reload stalls the input for about 140 cycles plus the agent's latency. Output backpressure
-stalls the input once the output buffers are full, after 35 beats (32 in the output buffers and 3 in
-the input buffer), and never stops the update of the background.
+turns. The first tile of a stream is a reload. Its first three beats are accepted at once and the
+rest wait for the window, so the rate is counted from the start of the second tile (the acceptance of
+its first beat) on. Output backpressure stalls the input once the output buffers are full, after 35
+beats (32 in the output buffers and 3 in the input buffer), and never stops the update of the
+background.
+
+A reload stalls the input while the window is written back and loaded. The stall is counted from the
+acceptance of the tile's first beat to that of its fourth, with write-backs and refill requests
+accepted without wait states and every refill request answered within 40 cycles. Into an empty window
+it is at most 138 cycles plus the agent's latency, reached by a tile whose 32 window rows all lie
+inside the frame. The largest write-back that a reload can meet is the whole window, 192 beats, when
+every half holds a modified beat column. Refill answers for rows that are still to be written back
+wait in order, so the tile's own refills are answered only as the write-back ends, and the stall is
+then at most 333 cycles: 10 to the first write-back beat, 192 write-back beats, 128 refill beats less
+the 2 that overlap them, and 5 to the grant. Up to 64 requests are outstanding, which hides any
+latency up to 40 cycles in that case.
 
 Configuration ring
 ------------------
