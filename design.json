@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_config",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=flush"
     ]
   },
   "spec": "doc/interface.rst",

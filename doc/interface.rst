@@ -248,15 +248,15 @@ during tile ``FRAME_WIDTH - 2`` and columns 1 and 2 during the last tile of the 
 frame's right edge leaves the window empty, because the width is a multiple of three tiles. A beat column or row outside the frame is
 neither loaded nor written back. A tile that is neither the eastern neighbour of the previous one nor
 the predicted first tile of the next row is a reload: the block writes back every beat column that the
-new tile and its successor do not read, keeps those that they do, loads the rest before the tile
-starts, and the input stalls for that time.
+new tile and its successor do not read, keeps those that they do, and loads the rest. The input
+stalls until the tile's own four columns are loaded.
 
 After the last tile of a frame, the block writes back the window without waiting for another tile. A
-flush (``CONTROL`` below) writes back the whole window once every tile whose first beat was accepted
-before the flush reached the ``clk`` side has passed the lanes, and leaves it empty. Such a tile still
-loads its window if it is a reload. A tile whose first beat is accepted later waits for the write-back
-and is a reload. A stream ends with a flush, or with the last tile of
-a frame, when the frame buffer must hold its result.
+flush (``CONTROL`` below) writes back every beat column of the window that a tile has used, once every
+tile whose first beat was accepted before the flush reached the ``clk`` side has passed the lanes, and
+leaves the window empty. Such a tile still loads its window if it is a reload. A tile whose first beat is accepted
+later waits for the write-back and is a reload. A stream ends with a flush, or with the last tile of a
+frame, when the frame buffer must hold its result.
 
 **Refill requests** ask for one beat at ``rf_req_addr`` each. The agent answers every accepted request
 with one beat on ``rf_data``, in the order of the requests. The block may hold ``rf_ready`` low.

@@ -4,7 +4,7 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
 BENCH_FLAGS ?=
 BENCH_PERIOD_NS ?= 0.943
-BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min
+BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min flush
 
 BENCH_TB := tb/meshwork_thf_tb.sv tb/thf_tb_agent.sv tb/thf_tb_ring.sv
 BENCH_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv

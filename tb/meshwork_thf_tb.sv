@@ -175,6 +175,7 @@ module meshwork_thf_tb;
   int sink_stall_max = 40;
   int sink_stall_left = 0;
   bit sink_hold = 1'b0;
+  int output_limit = MAX_BEATS;
   bit output_checks = 1'b0;
   bit output_waiting = 1'b0;
   logic [63:0] output_data_waiting;
@@ -343,7 +344,7 @@ module meshwork_thf_tb;
     else if (roll() < sink_stall_percent) sink_stall_left = $urandom_range(sink_stall_max, 10);
     if (!output_checks) m_axis_tready <= 1'b0;
     else if (reset_offers) m_axis_tready <= 1'b1;
-    else m_axis_tready <= !sink_hold && sink_stall_left == 0 && roll() < sink_ready_percent;
+    else m_axis_tready <= !sink_hold && expect_index < output_limit && sink_stall_left == 0 && roll() < sink_ready_percent;
 
     if (errors + agent.errors + ring.errors >= 10) finish_run();
   end
@@ -1415,6 +1416,147 @@ module meshwork_thf_tb;
     end
   endtask
 
+  // Flushes written while a tile whose first beat was accepted still waits at the input gate: for its
+  // reload, for an output credit, and last for a reload under a flush every 20 ring cycles. Each point
+  // starts from both resets. Every tile completes, and once a snapshot shows flush busy clear and idle
+  // set, the frame buffer holds all of its updates.
+  task automatic run_flush();
+    int reloads;
+    int credits;
+    int counts;
+    reloads = marker(0);
+    credits = marker(1 + reloads);
+    counts = 2 + reloads + credits;
+    configure(0);
+    agent_fast();
+    agent.latency_min = 40;
+    agent.latency_max = 40;
+
+    for (int point = 0; point < reloads; point++) begin
+      if (point > 0) fresh_start(0);
+      flush_in_reload(point, marker(1 + point));
+      check_point(point, point + 1, marker(counts + point));
+    end
+
+    for (int point = 0; point < credits; point++) begin
+      fresh_start(1);
+      flush_at_credit(reloads + 2 * point, marker(2 + reloads + point));
+      check_point(reloads + point, reloads + 2 * point + 2, marker(counts + reloads + point));
+    end
+
+    fresh_start(0);
+    repeated_flushes(tile_total - 1, 30);
+    check_single_load(tile_total);
+    finish_stream(STATUS_IDLE);
+  endtask
+
+  // both resets, then configuration slot committed
+  task automatic fresh_start(input int slot);
+    pulse_reset(1'b1, 1'b1, 4 * RING_PERIOD_NS);
+    ring.wait_after_rise(4);
+    configure(slot);
+    agent.requested.delete();
+    agent.repeated_requests = 0;
+  endtask
+
+  // the window of each tile since the last fresh start is loaded once: no refill address is asked twice
+  task automatic check_single_load(input int tiles);
+    if (agent.repeated_requests != 0)
+      fail($sformatf("tiles up to %0d: %0d refill requests for addresses already requested since both resets", tiles - 1,
+                     agent.repeated_requests));
+  endtask
+
+  // The tile is sent so that its first beat is accepted about offset cycles before the ring edge that
+  // takes the flush's data byte, which then meets the tile waiting for its window.
+  task automatic flush_in_reload(input int tile, input int offset);
+    realtime data_edge;
+    realtime taken;
+    int lead_edges;
+    int accepted;
+    lead_edges = int'($ceil((offset + 2) * period_ns / RING_PERIOD_NS));
+    @(posedge ring_clk);
+    data_edge = $realtime + (lead_edges + 3) * RING_PERIOD_NS;
+    fork
+      begin
+        repeat (lead_edges) @(posedge ring_clk);
+        control(FLUSH, taken);
+      end
+      begin
+        #(data_edge - (offset + 2) * period_ns - $realtime);
+        send(tile + 1);
+        #(data_edge - $realtime);
+        accepted = source_index - 128 * tile;
+      end
+    join
+    $display("flush %0.1f cycles after the first beat of tile %0d, %0d beats of it accepted",
+             (taken - tile_start_time[tile]) / period_ns, tile, accepted);
+    if (accepted < 1 || accepted > 3)
+      fail($sformatf("%0d beats of tile %0d accepted before the flush, not one to three", accepted, tile));
+    wait_control_clear(0, taken, 10 * RING_PERIOD_NS);
+    expect_register(CONTROL, 8'h00);
+    wait_outputs(128 * (tile + 1));
+    wait_idle();
+  endtask
+
+  // The output stops once held beats of the first tile of a pair have left, and the second tile's first
+  // beat then waits for an output credit when the flush comes.
+  task automatic flush_at_credit(input int first, input int held);
+    realtime taken;
+    output_limit = 128 * first + held;
+    send(first + 2);
+    wait_outputs(128 * first + held);
+    wait_clk(300);
+    $display("output held after beat %0d of tile %0d, %0d beats of tile %0d accepted", held - 1, first,
+             source_index - 128 * (first + 1), first + 1);
+    if (expect_index != 128 * first + held)
+      fail($sformatf("output beat %0d left while the output was held after beat %0d", expect_index - 1,
+                     128 * first + held - 1));
+    if (source_index <= 128 * (first + 1) || source_index > 128 * (first + 1) + 3)
+      fail($sformatf("input at beat %0d, not in the first three beats of tile %0d", source_index, first + 1));
+    control(FLUSH, taken);
+    wait_control_clear(0, taken, 10 * RING_PERIOD_NS);
+    expect_register(CONTROL, 8'h00);
+    output_limit = MAX_BEATS;
+    wait_outputs(128 * (first + 2));
+    wait_idle();
+  endtask
+
+  // A flush every 20 ring cycles from the tile's first beat until its last one is accepted.
+  task automatic repeated_flushes(input int tile, input int most);
+    realtime taken;
+    int flushes;
+    send(tile + 1);
+    wait_source(128 * tile + 1);
+    flushes = 0;
+    while (source_index < 128 * (tile + 1) && flushes < most) begin
+      fork
+        repeat (20) @(posedge ring_clk);
+        begin
+          control(FLUSH, taken);
+          wait_control_clear(0, taken, 10 * RING_PERIOD_NS);
+        end
+      join
+      flushes++;
+    end
+    $display("tile %0d: %0d flushes written until its last beat was accepted", tile, flushes);
+    if (source_index < 128 * (tile + 1))
+      fail($sformatf("tile %0d: %0d of its beats accepted through %0d flushes written every 20 ring cycles", tile,
+                     source_index - 128 * tile, flushes));
+  endtask
+
+  // the frame buffer as the first tiles leave it, checked once the block is idle after the flush
+  task automatic check_point(input int point, input int tiles, input int entry_count);
+    int agent_errors;
+    check_single_load(tiles);
+    check_status(STATUS_IDLE, 8'hFF);
+    check_counters();
+    agent_errors = agent.errors;
+    agent.check_frame($sformatf("%s_point%0d", test_name, point), entry_count);
+    if (agent.errors != agent_errors)
+      fail($sformatf("point %0d: the frame buffer lacks updates of tiles 0 to %0d once flush busy is clear and idle set",
+                     point, tiles - 1));
+  endtask
+
   initial begin
     load_case();
     start_run(test_name == "reset_min" || test_name == "reset_config" ? 4 * RING_PERIOD_NS : 60.0);
@@ -1428,6 +1570,7 @@ module meshwork_thf_tb;
       "reset_ring": run_reset_ring();
       "reset_config": run_reset_config();
       "reset_min": run_reset_min();
+      "flush": run_flush();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -51,6 +51,9 @@ module thf_tb_agent (
   int bursts_checked = 0;
   bit watch_hit = 1'b0;
   logic [21:0] watch_address = '0;
+  // addresses requested since the testbench last cleared the list, and requests for one of them again
+  bit requested [int];
+  int repeated_requests = 0;
 
   // Frame buffer, index {x[10:8], view, y[10:0], x[7:0]}. It starts at zero, as the frame-buffer owner
   // must clear it before the first tile. A case may instead start some views from the contents that
@@ -353,6 +356,8 @@ module thf_tb_agent (
     if (request_taken && reset_acted) begin
       requests++;
       if (rf_req_addr == watch_address) watch_hit = 1'b1;
+      if (requested.exists(int'(rf_req_addr))) repeated_requests++;
+      requested[int'(rf_req_addr)] = 1'b1;
       if (checks) check_address(rf_req_addr, "refill request");
       for (int i = 0; i < 8; i++) beat[64*i +: 64] = read_word(store_index(rf_req_addr, i));
       due = cycle + longint'($urandom_range(latency_max, latency_min));

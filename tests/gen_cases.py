@@ -3,6 +3,7 @@
 
 from __future__ import annotations
 
+import copy
 import random
 import re
 import sys
@@ -96,6 +97,7 @@ class Run:
         self.alternates: dict[int, m.Config] = {}
         self.config_table: list[m.Config] = []
         self.markers: list[int] = []
+        self.checkpoints: list[int] = []
         self.outputs: list[int] = []
         self.reserved: set[tuple[int, int, int]] = set()
 
@@ -253,7 +255,23 @@ class Run:
             entries.append((group, storage_index(*key), value_a, value_b))
         return entries
 
-    def info_words(self, entries: list) -> list[int]:
+    def checkpoint_entries(self) -> list[list[tuple[int, int, int, int]]]:
+        """Frame entries of the stream cut after each checkpoint's count of tiles, which the bench checks
+        before the run ends."""
+        parts = []
+        for count in self.checkpoints:
+            part = copy.copy(self)
+            part.tiles = self.tiles[:count]
+            part.configs = self.configs[:count]
+            part.alternates = {index: item for index, item in self.alternates.items() if index < count}
+            part.model = m.Model(m.FrameBuffer(self.initial), self.revision)
+            part.outputs = []
+            for tile, tile_config in zip(part.tiles, part.configs):
+                part.outputs.extend(part.model.process_tile(tile, tile_config))
+            parts.append(part.frame_entries())
+        return parts
+
+    def info_words(self, entries: list, checkpoint_counts: list[int] | None = None) -> list[int]:
         info = [0] * INFO_WORDS
         info[0] = self.seed
         info[1] = len(self.tiles)
@@ -269,17 +287,20 @@ class Run:
             info[base:base + 4] = [item.blend_shift, item.replace_threshold, item.frame_width, item.frame_height]
             if self.revision >= 2:
                 info[base] |= item.fill_confidence << 8
-        for slot, value in enumerate(self.markers):
+        # the changed words at each checkpoint follow the markers
+        for slot, value in enumerate(self.markers + (checkpoint_counts or [])):
             info[MARKER_SLOT + slot] = value & 0xFFFFFFFF
         return info
 
     def write(self) -> None:
         entries = self.frame_entries()
-        if len(entries) > MAX_FRAME_ENTRIES or len(self.patches) > MAX_PATCHES:
+        parts = self.checkpoint_entries()
+        if max([len(entries)] + [len(part) for part in parts]) > MAX_FRAME_ENTRIES or len(self.patches) > MAX_PATCHES:
             raise RuntimeError(f"{self.name}: too many frame entries or patches")
-        if len(self.config_table) > (MARKER_SLOT - CONFIG_SLOT) // 4 or len(self.markers) > INFO_WORDS - MARKER_SLOT:
+        if (len(self.config_table) > (MARKER_SLOT - CONFIG_SLOT) // 4
+                or len(self.markers) + len(self.checkpoints) > INFO_WORDS - MARKER_SLOT):
             raise RuntimeError(f"{self.name}: too many configurations or markers")
-        info = self.info_words(entries)
+        info = self.info_words(entries, [len(part) for part in parts])
 
         stream = []
         for tile in self.tiles:
@@ -289,8 +310,9 @@ class Run:
         write_hex(f"{self.name}_info.hex", [f"{value:08x}" for value in info])
         write_hex(f"{self.name}_stream.hex", [f"{value:031x}" for value in stream])
         write_hex(f"{self.name}_expect.hex", [f"{value:016x}" for value in self.outputs])
-        write_hex(f"{self.name}_frame.hex",
-                  [f"1{group:02x}{index:07x}{a:016x}{b:016x}" for group, index, a, b in entries])
+        write_hex(f"{self.name}_frame.hex", frame_lines(entries))
+        for number, part in enumerate(parts):
+            write_hex(f"{self.name}_point{number}_frame.hex", frame_lines(part))
         write_hex(f"{self.name}_patch.hex",
                   [f"1{storage_index(*key):07x}{word:016x}" for key, word in sorted(self.patches.items())])
 
@@ -304,6 +326,10 @@ class Run:
 
 def write_hex(name: str, lines: list[str]) -> None:
     (CASES / name).write_text(FIRST_LINE + "".join(line + "\n" for line in lines))
+
+
+def frame_lines(entries: list[tuple[int, int, int, int]]) -> list[str]:
+    return [f"1{group:02x}{index:07x}{a:016x}{b:016x}" for group, index, a, b in entries]
 
 
 def raster(run: Run, view: int, tile_config: m.Config, rows: range, changing: bool = True,
@@ -746,7 +772,48 @@ def reset_min() -> Run:
     return run
 
 
-RUNS = [workload, vectors, backpressure, malformed, ring, reset_core, reset_ring, reset_config, reset_min]
+# Flushes while a tile waits at the input gate. Each reload point takes the flush's data byte this many
+# cycles after the tile's first beat; each credit point holds the output once this many beats of the
+# first tile of a pair have left.
+FLUSH_RELOAD_OFFSETS = [20, 45, 70, 95, 120]
+FLUSH_RELOAD_TILES = [(0, 10, 5), (2, 37, 12), (3, 64, 30), (4, 91, 50), (5, 20, 60)]
+FLUSH_CREDIT_BEATS = [94, 95, 96]
+FLUSH_CREDIT_TILES = [(6, 4, 1), (7, 7, 0), (2, 1, 2)]
+FLUSH_REPEATED_TILE = (1, 80, 40)
+
+
+def few_holes(run: Run) -> list[list[bool]]:
+    return [[run.rng.random() < 0.08 for _ in range(m.TILE_SIZE)] for _ in range(m.TILE_SIZE)]
+
+
+def flush() -> Run:
+    run = Run("flush", 0xF1A5, aged_views=0)
+    credit_frame = config(3, 200, 12, 48)
+    run.config_table = [DEFAULT, credit_frame]
+
+    # a reload of one tile under the reset values, checked after each point
+    for view, tile_x, tile_y in FLUSH_RELOAD_TILES:
+        run.add_tile(view, tile_x, tile_y, run.random_mv(), DEFAULT, holes=few_holes(run))
+        run.checkpoints.append(len(run.tiles))
+
+    # a reload, then its eastern neighbour, which waits for an output credit
+    for view, tile_x, tile_y in FLUSH_CREDIT_TILES:
+        for step in range(2):
+            run.add_tile(view, tile_x + step, tile_y, run.random_mv(), credit_frame, holes=few_holes(run))
+        run.checkpoints.append(len(run.tiles))
+
+    # a reload under repeated flushes, checked at the end of the run
+    view, tile_x, tile_y = FLUSH_REPEATED_TILE
+    run.add_tile(view, tile_x, tile_y, run.random_mv(), DEFAULT, holes=few_holes(run))
+
+    for index in range(len(run.tiles)):
+        if not run.model.touched[index]:
+            raise RuntimeError(f"flush: tile {index} changes no word")
+    run.markers = [len(FLUSH_RELOAD_OFFSETS)] + FLUSH_RELOAD_OFFSETS + [len(FLUSH_CREDIT_BEATS)] + FLUSH_CREDIT_BEATS
+    return run
+
+
+RUNS = [workload, vectors, backpressure, malformed, ring, reset_core, reset_ring, reset_config, reset_min, flush]
 
 
 def main() -> None:

@@ -49,15 +49,18 @@ def revision_copy(run: cases.Run, revision: int) -> cases.Run:
 
 
 def write_results(run: cases.Run, source: cases.Run, name: str) -> None:
-    """Expected files of a revision copy. Its info differs from the source run's in the count of
+    """Expected files of a revision copy. Its info differs from the source run's in the counts of
     changed words only, and keeps the revision that the stimulus was made for."""
     entries = run.frame_entries()
-    if len(entries) > cases.MAX_FRAME_ENTRIES:
+    parts = run.checkpoint_entries()
+    if max([len(entries)] + [len(part) for part in parts]) > cases.MAX_FRAME_ENTRIES:
         raise RuntimeError(f"{name}: too many frame entries")
-    cases.write_hex(f"{name}_info.hex", [f"{value:08x}" for value in source.info_words(entries)])
+    info = source.info_words(entries, [len(part) for part in parts])
+    cases.write_hex(f"{name}_info.hex", [f"{value:08x}" for value in info])
     cases.write_hex(f"{name}_expect.hex", [f"{value:016x}" for value in run.outputs])
-    cases.write_hex(f"{name}_frame.hex",
-                    [f"1{group:02x}{index:07x}{a:016x}{b:016x}" for group, index, a, b in entries])
+    cases.write_hex(f"{name}_frame.hex", cases.frame_lines(entries))
+    for number, part in enumerate(parts):
+        cases.write_hex(f"{name}_point{number}_frame.hex", cases.frame_lines(part))
     print(f"{name}: results of run {run.name} under revision {run.revision}, {len(entries)} changed words, "
           f"tags {tag_counts(run.outputs)}, status 0x{run.model.status:02x}")
 

@@ -4,8 +4,8 @@
  BENCH_JOBS ?= 3
  BENCH_FLAGS ?=
  BENCH_PERIOD_NS ?= 0.943
--BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min
-+BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min \
+-BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min flush
++BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min flush \
 +  eco1_directed
  
  BENCH_TB := tb/meshwork_thf_tb.sv tb/thf_tb_agent.sv tb/thf_tb_ring.sv
@@ -39,7 +39,7 @@
    logic [31:0] info [0:INFO_WORDS-1];
    logic [123:0] stream [0:MAX_BEATS-1];
    logic [63:0] expect_beats [0:MAX_BEATS-1];
-@@ -360,18 +363,22 @@
+@@ -361,18 +364,22 @@
  
    task automatic load_case();
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -66,7 +66,7 @@
    endtask
  
    task automatic expect_byte(input logic [7:0] actual, input logic [7:0] expected, input string what);
-@@ -660,7 +667,7 @@
+@@ -661,7 +668,7 @@
      wait_idle();
      check_status(expected_status, 8'hFF);
      check_counters(tiles);
@@ -75,7 +75,7 @@
    endtask
  
    // raster rate, one tile start every 128 cycles from tile first to tile last
-@@ -1244,7 +1251,7 @@
+@@ -1245,7 +1252,7 @@
        end
        config_scenario(scenario);
      end
@@ -84,7 +84,7 @@
    endtask
  
    // Minimum-length resets from a random start, then core and both resets swept over a commit.
-@@ -1415,6 +1422,42 @@
+@@ -1416,6 +1423,42 @@
      end
    endtask
  
@@ -124,13 +124,22 @@
 +    finish_stream(STATUS_IDLE);
 +  endtask
 +
-   initial begin
-     load_case();
-     start_run(test_name == "reset_min" || test_name == "reset_config" ? 4 * RING_PERIOD_NS : 60.0);
-@@ -1428,6 +1471,7 @@
-       "reset_ring": run_reset_ring();
+   // Flushes written while a tile whose first beat was accepted still waits at the input gate: for its
+   // reload, for an output credit, and last for a reload under a flush every 20 ring cycles. Each point
+   // starts from both resets. Every tile completes, and once a snapshot shows flush busy clear and idle
+@@ -1551,7 +1594,7 @@
+     check_status(STATUS_IDLE, 8'hFF);
+     check_counters();
+     agent_errors = agent.errors;
+-    agent.check_frame($sformatf("%s_point%0d", test_name, point), entry_count);
++    agent.check_frame($sformatf("%s_point%0d", result_name, point), entry_count);
+     if (agent.errors != agent_errors)
+       fail($sformatf("point %0d: the frame buffer lacks updates of tiles 0 to %0d once flush busy is clear and idle set",
+                      point, tiles - 1));
+@@ -1571,6 +1614,7 @@
        "reset_config": run_reset_config();
        "reset_min": run_reset_min();
+       "flush": run_flush();
 +      "eco1_directed": run_segments();
        default: fail($sformatf("unknown run %s", test_name));
      endcase

@@ -64,6 +64,7 @@
       "+test=reset_ring",
       "+test=reset_config",
       "+test=reset_min",
+      "+test=flush",
       "+test=eco1_directed"
     ]
   },

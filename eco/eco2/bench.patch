@@ -3,9 +3,9 @@
 @@ -5,7 +5,7 @@
  BENCH_FLAGS ?=
  BENCH_PERIOD_NS ?= 0.943
- BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min \
+ BENCH_RUNS ?= workload vectors backpressure malformed ring reset_core reset_ring reset_config reset_min flush \
 -  eco1_directed
-+  eco1_directed eco2_fill eco2_commit
++  eco2_fill eco2_commit
  
  BENCH_TB := tb/meshwork_thf_tb.sv tb/thf_tb_agent.sv tb/thf_tb_ring.sv
  BENCH_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
@@ -30,7 +30,18 @@
    string result_name;
    logic [31:0] info [0:INFO_WORDS-1];
    logic [123:0] stream [0:MAX_BEATS-1];
-@@ -397,10 +398,11 @@
+@@ -364,6 +365,10 @@
+ 
+   task automatic load_case();
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    read_case();
++  endtask
++
++  task automatic read_case();
+     if (test_name.len() > revision_cases.len() && test_name.substr(0, revision_cases.len() - 1) == revision_cases)
+       result_name = test_name;
+     else
+@@ -398,10 +403,11 @@
      expect_byte(value, expected, $sformatf("write of 0x%02x to register 0x%02x returned", data, address));
    endtask
  
@@ -45,7 +56,7 @@
      int count;
      values[0] = 8'(config_field(slot, 0));
      values[1] = 8'(config_field(slot, 1));
-@@ -408,8 +410,9 @@
+@@ -409,8 +415,9 @@
      values[3] = 8'(config_field(slot, 2));
      values[4] = 8'(config_field(slot, 3));
      values[5] = 8'(config_field(slot, 3) >> 8);
@@ -57,7 +68,7 @@
      for (int k = 0; k < count; k++) begin
        ring.transmit[3 * k] = 8'h00;
        ring.transmit[3 * k + 1] = BLEND_SHIFT + 8'(k);
-@@ -830,7 +833,8 @@
+@@ -831,7 +838,8 @@
      expect_register(FRAME_WIDTH, 8'd120);
      expect_register(HEIGHT_LOW, 8'h38);
      expect_register(HEIGHT_HIGH, 8'h04);
@@ -67,7 +78,7 @@
      expect_register(8'h80, 8'h00);
      expect_register(8'hFF, 8'h00);
  
-@@ -844,9 +848,11 @@
+@@ -845,9 +853,11 @@
      write_expect(IDENTITY, 8'h00, 8'h7F);
      write_expect(TILE_COUNT, 8'hFF, 8'h00);
      write_expect(STATUS, 8'hFF, 8'h00);
@@ -81,7 +92,7 @@
      expect_register(BLEND_SHIFT, 8'h07);
      expect_register(FRAME_WIDTH, 8'h7F);
      expect_register(HEIGHT_HIGH, 8'h07);
-@@ -903,6 +909,16 @@
+@@ -904,6 +914,16 @@
      expect_byte(ring.receive[5], 8'(config_field(3, 0)), "write to BLEND_SHIFT during a commit returned");
      wait_control_clear(0, ring.sample_time[2], 10 * RING_PERIOD_NS);
      expect_register(BLEND_SHIFT, 8'(config_field(3, 0)));
@@ -98,7 +109,7 @@
      load_transmit({8'h00, CONTROL, COMMIT, 8'h00, CONTROL, COMMIT}, 6);
      ring.packets(2);
      for (int k = 0; k < 2; k++) ring.check_returned(k);
-@@ -1166,6 +1182,7 @@
+@@ -1167,6 +1187,7 @@
      agent.answer_gap_percent = 20;
      send(marker(1));
      wait_source(256);
@@ -106,7 +117,7 @@
      snapshot();
      wait_source(128 * marker(0) + 30);
  
-@@ -1189,6 +1206,7 @@
+@@ -1190,6 +1211,7 @@
      expect_register(THRESHOLD_HIGH, 8'h01);
      expect_register(FRAME_WIDTH, 8'd120);
      expect_register(HEIGHT_LOW, 8'h38);
@@ -114,7 +125,7 @@
      expect_register(TILE_COUNT, 8'h00);
      expect_register(STATUS, 8'h00);
  
-@@ -1458,6 +1476,63 @@
+@@ -1459,6 +1481,72 @@
      finish_stream(STATUS_IDLE);
    endtask
  
@@ -175,14 +186,27 @@
 +    finish_stream(STATUS_IDLE);
 +  endtask
 +
-   initial begin
-     load_case();
-     start_run(test_name == "reset_min" || test_name == "reset_config" ? 4 * RING_PERIOD_NS : 60.0);
-@@ -1472,6 +1547,8 @@
-       "reset_config": run_reset_config();
++  // The stimulus of another run after this one's, from both resets and its own frame buffer, so that
++  // revision 2 keeps to twelve runs.
++  task automatic next_case(input string name);
++    restart(0, 0);
++    test_name = name;
++    read_case();
++    start_run(60.0);
++  endtask
++
+   // Flushes written while a tile whose first beat was accepted still waits at the input gate: for its
+   // reload, for an output credit, and last for a reload under a flush every 20 ring cycles. Each point
+   // starts from both resets. Every tile completes, and once a snapshot shows flush busy clear and idle
+@@ -1615,6 +1703,12 @@
        "reset_min": run_reset_min();
+       "flush": run_flush();
        "eco1_directed": run_segments();
-+      "eco2_fill": run_segments();
++      "eco2_fill": begin
++        run_segments();
++        next_case("eco1_directed");
++        run_segments();
++      end
 +      "eco2_commit": run_eco2_commit();
        default: fail($sformatf("unknown run %s", test_name));
      endcase

@@ -64,7 +64,7 @@
       "+test=reset_ring",
       "+test=reset_config",
       "+test=reset_min",
-      "+test=eco1_directed",
+      "+test=flush",
       "+test=eco2_fill",
       "+test=eco2_commit"
     ]
