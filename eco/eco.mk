@@ -133,11 +133,12 @@ $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb: $(ECO_BUILD)/eco$(1)/layout/6_0_patch
 
 # incremental global and detailed routing of the nets whose pins changed
 $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp: $(ECO_BUILD)/eco$(1)/layout/6_0_patch.odb eco-force
-	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl flow/eco_route_procs.tcl,$$(STAGE_SETTINGS))
+	$$(call eco_stamp,$$< $$(<D)/6_0_patch_changes.txt flow/load.tcl flow/eco_finish_route.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$$(STAGE_SETTINGS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route.stamp
-	$$(FLOW_ROUTER) $$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \
-	  > $$(@D)/logs/6_1_route.log 2>&1 || { tail $$(@D)/logs/6_1_route.log; rm -f $$@; exit 1; }
+	$$(FLOW_ROUTER) flow/eco_route_retry.sh $$(@D)/logs/6_1_route.log $$(@D)/6_1_prefree.txt \
+	  $$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_route.tcl \
+	  || { tail $$(@D)/logs/6_1_route.log; rm -f $$@; exit 1; }
 	@grep -E "violations|ANT-|ECO:" $$(@D)/logs/6_1_route.log | tail -4
 
 # setup on extracted parasitics at both corners; the patch's cells may take SLVT twins

@@ -17,6 +17,7 @@ while {[gets $changes line] >= 0} {
   }
 }
 close $changes
+lappend nets {*}[eco_prefreed_nets]
 
 set rerouted [eco_global_route $block $nets $layout/reports/6_1_congestion.rpt]
 puts "ECO: $rerouted nets routed again"

@@ -87,6 +87,9 @@ if {[dict size $rerouted] == 0} {
   exit 0
 }
 
+foreach name [eco_prefreed_nets] {
+  dict set rerouted $name 1
+}
 set routed [eco_global_route $block [dict keys $rerouted] $::env(FLOW_BUILD)/reports/5_4_eco_congestion.rpt]
 puts "ECO: $routed nets routed again"
 set route_args [list -output_drc $::env(FLOW_BUILD)/reports/5_4_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]

@@ -48,37 +48,55 @@ proc eco_route_steps {route_args} {
   }
 }
 
-# A DRT-1231 that remains frees the named net's wires, and routing starts again, up to five times.
-proc eco_detailed_route {block route_args} {
-  for {set attempt 0} {1} {incr attempt} {
-    set out ""
-    if {![catch {tee -variable out [list eco_route_steps $route_args]} err]} {
-      return
-    }
-    if {![string match *DRT-1231* $err] || $attempt >= 5} {
-      error "ECO: detailed routing stopped: $err"
-    }
-    set freed 0
-    foreach {- pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $out] {
-      set cut [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-        puts "ECO: DRT-1231 on $pin, net [$net getName] routed again"
-      }
-    }
-    if {$freed == 0} {
-      error "ECO: DRT-1231 without a routed net to free: $err"
-    }
+# Nets that an earlier try named in a DRT-1231 stop (flow/eco_route_retry.sh), to be routed again
+proc eco_prefreed_nets {} {
+  if {![info exists ::env(ECO_PREFREE)] || ![file exists $::env(ECO_PREFREE)]} {
+    return {}
   }
+  set list [open $::env(ECO_PREFREE)]
+  set names [split [string trim [read $list]] \n]
+  close $list
+  return $names
+}
+
+# A DRT-1231 stop lists the named pins' nets for the next try and exits with 3. The session never goes
+# on after one: the stopped pass has left its partial wires, and in run R9 three tries in one session
+# piled up 595 violations that no repair pass could remove.
+proc eco_detailed_route {block route_args} {
+  set out ""
+  if {![catch {tee -variable out [list eco_route_steps $route_args]} err]} {
+    return
+  }
+  if {![string match *DRT-1231* $err] || ![info exists ::env(ECO_PREFREE)]} {
+    error "ECO: detailed routing stopped: $err"
+  }
+  set names {}
+  foreach {- pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $out] {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, whose instance is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, which has no net"
+    }
+    if {[$net getName] in [eco_prefreed_nets]} {
+      error "ECO: DRT-1231 again on $pin, whose net [$net getName] was routed again already"
+    }
+    puts "ECO: DRT-1231 on $pin, net [$net getName] to be routed again from the start"
+    lappend names [$net getName]
+  }
+  if {[llength $names] == 0} {
+    error "ECO: DRT-1231 without a pin to name: $err"
+  }
+  set list [open $::env(ECO_PREFREE) a]
+  puts $list [join $names \n]
+  close $list
+  exit 3
 }
 

@@ -310,10 +310,11 @@ $(FLOW_BUILD)/5_3_eco_changes.txt: $(FLOW_BUILD)/5_3_eco.stamp
 	@grep -E "^(== |worst slack|tns|slew violations|ECO:)" $(FLOW_LOGS)/5_3_eco.log
 
 $(FLOW_BUILD)/5_4_eco_route.stamp: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.stamp
-	$(FLOW_ROUTER) $(FLOW_OPENROAD) flow/eco_route.tcl > $(FLOW_LOGS)/5_4_eco_route.log 2>&1 || { tail $(FLOW_LOGS)/5_4_eco_route.log; rm -f $@; exit 1; }
+	$(FLOW_ROUTER) flow/eco_route_retry.sh $(FLOW_LOGS)/5_4_eco_route.log $(FLOW_BUILD)/5_4_eco_prefree.txt \
+	  $(FLOW_OPENROAD) flow/eco_route.tcl || { tail $(FLOW_LOGS)/5_4_eco_route.log; rm -f $@; exit 1; }
 	@grep -E "violations|ANT-|ECO:" $(FLOW_LOGS)/5_4_eco_route.log | tail -4
 
 route: $(FLOW_BUILD)/5_2_route.odb
