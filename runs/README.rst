@@ -166,6 +166,26 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 routing violations; drc passes
      - 69,115 / 69,234 / 69,353 routed
      - 46.92% starting
+   * - R9a
+     - 5c39ca9 (flush repair) clean clone, make gds, eight threads; stopped after the ECO stage
+     - ECO stage (214 swaps, 1 delay cell); ECO route not run
+     - -14.5 after global route; +8.2 after the ECO swaps (flow, extracted)
+     - -1.2 after global route
+     - +0.1 ps (flow, extracted), before the delay cell
+     - 0
+     - 0 routing violations before the ECO
+     - 63,167 synthesized
+     - 46.67% starting (CI placement of eae0699)
+   * - R9
+     - eae0699 clean clone, make signoff, eight threads
+     - base ECO route failed (DRT-1231 twice, then 293 violations left); nothing signed off
+     - as R9a
+     - as R9a
+     - as R9a
+     - 0
+     - 0 after detailed routing; 293 after the failed ECO route
+     - 63,167 synthesized
+     - as R9a
    * - C1
      - b72d732, compact derivative, working checkout, 6 threads
      - global route
@@ -187,5 +207,5 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 63,742 synthesized, 657 hold cells after the tree
      - 63.06% starting
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R8 (base and both revisions) are in `signoff.csv`; R8's worst paths and routing, placement and IR items are in `r8_worst_paths.txt` (flow/signoff_excerpt.py), its routed base's picture in `meshwork_thf_route.png`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `r9_release.rst` (R9a and R9), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R8 (base and both revisions) are in `signoff.csv`; R8's worst paths and routing, placement and IR items are in `r8_worst_paths.txt` (flow/signoff_excerpt.py), its routed base's picture in `meshwork_thf_route.png`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

@@ -8,28 +8,38 @@ closed at 943 ps (1.06 GHz).
 
 ![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the routed base of run R8 (runs/r7_release.rst), whose figures the table gives: twelve
-`fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
+The picture is the routed base of run R8 (runs/r7_release.rst), before the flush repair, whose
+figures the table gives: twelve `fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
 of the north edge, pixels in at the west edge and out at the east, drawn up to M4.
 
 ## Status
 
-**Release 1.0 is not yet shown from a clean checkout.** Release 1.0 is revision 2 (doc/interface.rst,
-Revisions). The base was signed off on R4 (commit `0260acb`) and both revisions on R5, built from
-R4's database. Two clean-checkout runs followed (runs/r7_release.rst). R7 (`26b6c86`) signed off the
-base (SIGNOFF PASS, setup +7.7 ps at SS, hold +4.2 ps at FF, its `--release` run passing too) and
-revision 1 (SIGNOFF PASS, 163 instances added, none moved), and then lost revision 2's routing to the
-kernel's out-of-memory kill, since make ran a routing session beside three sign-off steps. R8, a
-fresh clone of `3a13b4f`, lost revision 1's routing the same way beside one sign-off step; `make
-signoff` now builds every layout before any sign-off step and runs one routing session at a time
-(`0745666`), and R8 went on in the same clone at that commit, which is no longer one clean-checkout
-run. The figures in the table below are R8's, where the table names it.
+**Release 1.0 is not yet shown from a clean checkout, and no layout carries the flush repair yet.**
+Release 1.0 is revision 2 (doc/interface.rst, Revisions). The mover now holds a `FLUSH` back until
+every tile whose first beat was accepted before it has passed the lanes (`5c39ca9`), and the bench's
+run `flush` fails on the mover before that commit (`eae0699`). The base must therefore be laid out
+again and both revisions rebuilt on it. The release run R9, a fresh clone of `eae0699`
+(runs/r9_release.rst), repeated its trial's synthesis, placement and detailed routing exactly, and
+then stopped in the base's ECO route: the router's incremental pass stopped twice on pins that no
+edit touched (DRT-1231), and the third attempt left 293 metal spacing violations against the supply
+rails. Nothing of R9 is signed off, and the revisions were not built. A stopped pass leaves its
+wires in the session, and the retries had gone on in it; the ECO route now starts again from its
+input database with the named nets freed (`df18b68`), and the same stage run that way in R9's clone
+reached 0 violations. The base that it gave, signed off by hand in that clone, fails one check:
+`clocks`, a clock slew of 74.2 ps at TT against 60 at one register that the tree builder hung 41 um
+from its buffer (signoff/pending). Its other checks pass, with setup +10.7 ps at SS and hold +3.7 ps
+at FF. The next release run needs the clock tree fixed first.
+
+The layout before the repair was signed off in R8 (`0745666`, runs/r7_release.rst): the base and
+both revisions SIGNOFF PASS, own checks 6 of 6 and `--release` passing, though in two `make
+signoff` runs of one clone rather than one. The table below gives R8's figures, for that layout.
 
 The build now repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
 instances, cells, places and connections (runs/r6_repeat.txt); the clean clones of R7 and R8 gave
 one detailed-routed base, wires included (runs/r7_repeat.txt), and equal sign-off figures and own
-checks for it. The revisions' [frozen] except lists
+checks for it. R9 and its trial R9a, clones of two commits with equal synthesis inputs, gave the same
+netlist checksum, detailed routing and ECO stage. The revisions' [frozen] except lists
 are written at build time from each patch's change list.
 
 The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
