@@ -64,6 +64,56 @@ puts "tree nets: [llength $tree_nets]"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CLOCK_TREE_CELLS) -root_buf $::env(CLOCK_ROOT_CELL) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# The tree builder can leave a register on a net of its upper levels, far from that net's driver. In
+# run R9 one flop sat 49 um from a BUFx12 that drove nine buffers, and its clock slew at TT was 74 ps
+# against 60. Such a register moves to the nearest leaf net of its own tree.
+set stray_limit [expr {10 * $dbu}]
+set leaf_nets [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaf_nets $tree [list $net {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.*)$} [$net getName] -> tree]} continue
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      incr buffers
+    }
+  }
+  if {$driver eq "" || $buffers == 0 || ![dict exists $leaf_nets $tree]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $stray_limit} continue
+    set best ""
+    foreach leaf [dict get $leaf_nets $tree] {
+      lassign $leaf leaf_net leaf_x leaf_y
+      set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best eq "" || $leaf_distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $leaf_distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "stray register %s: %.1f um from the driver of %s, now %.1f um on %s" [[$iterm getInst] getName] \
+      [expr {$distance / double($dbu)}] [$net getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  }
+}
+
 # each bank hangs on the nearest leaf net of the ungated register tree
 set leaf_drivers {}
 set visit [list [$block findNet $trunk_net]]
