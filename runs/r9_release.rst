@@ -113,6 +113,15 @@ ECO route ran with the uncommitted edit above.
 - Own checks: 6 of 6. Insertion 337.6 ps at SS at ``banks.bank[5]`` ``rclk`` against 350 (R8:
   317.2), SLVT 4.00% of cells, starting utilization 46.84%, 68,681 routed standard cells.
 
-Not run: neither revision's layout or sign-off, any ``--release`` run, the clock arrival report of
-the hand-off figures. The next release run needs the clock-tree miss fixed first, which reruns the
-base from its clock tree.
+**Clock-tree fix** (``66f9954``). After ``clock_tree_synthesis``, a register that sits more than
+10 um from the driver of a net that also drives clock buffers moves to the nearest leaf net of its
+own tree. Run on R9's placement in the same clone (``make cts``, 18:22 to 18:28 UTC), it printed
+``stray register mover.refill_data\[0\]\[303\]: 49.5 um from the driver of
+clknet_6_53_0_clk_trunk_012162_regs, now 3.9 um on clknet_leaf_265_clk_trunk_012162_regs``, and no
+other register was left on a buffer level. After the tree's repair the flow's timing read setup
+-17.4 ps, hold +7.8 ps and TNS -2.8 ns (before the fix: -17.4 ps, +7.5 ps, -2.8 ns), with 1,984 hold
+buffers.
+
+Not run: detailed routing and sign-off with the clock-tree fix, either revision's layout or
+sign-off, any ``--release`` run, and the clock arrival report of the hand-off figures. The next
+release run is one clean-checkout ``make signoff`` at a commit that holds both fixes.

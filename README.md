@@ -26,9 +26,12 @@ rails. Nothing of R9 is signed off, and the revisions were not built. A stopped 
 wires in the session, and the retries had gone on in it; the ECO route now starts again from its
 input database with the named nets freed (`df18b68`), and the same stage run that way in R9's clone
 reached 0 violations. The base that it gave, signed off by hand in that clone, fails one check:
-`clocks`, a clock slew of 74.2 ps at TT against 60 at one register that the tree builder hung 41 um
+`clocks`, a clock slew of 74.2 ps at TT against 60 at one register that the tree builder hung 49.5 um
 from its buffer (signoff/pending). Its other checks pass, with setup +10.7 ps at SS and hold +3.7 ps
-at FF. The next release run needs the clock tree fixed first.
+at FF. The clock tree step now moves a register that the builder leaves on a buffer level to the
+nearest leaf of its tree (`66f9954`); on R9's placement it moved that one register to a leaf 3.9 um
+away, and timing after the tree's repair was as before. Neither fix has been through a full run yet,
+so the next step is one clean-checkout `make signoff` of the base and both revisions.
 
 The layout before the repair was signed off in R8 (`0745666`, runs/r7_release.rst): the base and
 both revisions SIGNOFF PASS, own checks 6 of 6 and `--release` passing, though in two `make
