@@ -22,9 +22,10 @@ again and both revisions rebuilt on it. The release run R9, a fresh clone of `ea
 (runs/r9_release.rst), repeated its trial's synthesis, placement and detailed routing exactly, and
 then stopped in the base's ECO route: the router's incremental pass stopped twice on pins that no
 edit touched (DRT-1231), and the third attempt left 293 metal spacing violations against the supply
-rails. Nothing of R9 is signed off, and the revisions were not built. A stopped pass leaves its
-wires in the session, and the retries had gone on in it; the ECO route now starts again from its
-input database with the named nets freed (`df18b68`), and the same stage run that way in R9's clone
+rails. Nothing of R9 is signed off, and the revisions were not built.
+
+A stopped pass leaves its wires in the session, and the retries had gone on in it. The ECO route now
+starts again from its input database with the named nets freed (`df18b68`), and the same stage run that way in R9's clone
 reached 0 violations. The base that it gave, signed off by hand in that clone, fails one check:
 `clocks`, a clock slew of 74.2 ps at TT against 60 at one register that the tree builder hung 49.5 um
 from its buffer (signoff/pending). Its other checks pass, with setup +10.7 ps at SS and hold +3.7 ps
