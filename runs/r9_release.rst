@@ -120,7 +120,8 @@ own tree. Run on R9's placement in the same clone (``make cts``, 18:22 to 18:28 
 clknet_6_53_0_clk_trunk_012162_regs, now 3.9 um on clknet_leaf_265_clk_trunk_012162_regs``, and no
 other register was left on a buffer level. After the tree's repair the flow's timing read setup
 -17.4 ps, hold +7.8 ps and TNS -2.8 ns (before the fix: -17.4 ps, +7.5 ps, -2.8 ns), with 1,984 hold
-buffers.
+buffers. Global route and its repair then gave setup -15.6 ps, hold +10.1 ps and TNS -0.8 ns, with
+no overflow (before the fix: -14.5 ps, +10.0 ps, -1.2 ns).
 
 Not run: detailed routing and sign-off with the clock-tree fix, either revision's layout or
 sign-off, any ``--release`` run, and the clock arrival report of the hand-off figures. The next
