@@ -13,6 +13,7 @@ module meshwork_thf_tb;
   // a commit held over a core reset: three ring edges to leave the reset, then the handshake
   localparam real HELD_COMMIT_NS = 15 * RING_PERIOD_NS;
   localparam int STALL_LIMIT = 8000;
+  localparam int REPEATED_FLUSH_LATENCY = 400;
 
   // registers of the ring
   localparam logic [7:0] CONTROL = 8'h00;
@@ -1444,8 +1445,12 @@ module meshwork_thf_tb;
       check_point(reloads + point, reloads + 2 * point + 2, marker(counts + reloads + point));
     end
 
+    // Refills are answered late for this point so that several flushes, 20 ring cycles apart, reach the
+    // block while the tile waits for its window. At 40 cycles the window loads before a second one does.
     fresh_start(0);
-    repeated_flushes(tile_total - 1, 30);
+    agent.latency_min = REPEATED_FLUSH_LATENCY;
+    agent.latency_max = REPEATED_FLUSH_LATENCY;
+    repeated_flushes(tile_total - 1, 30, 3);
     check_single_load(tile_total);
     finish_stream(STATUS_IDLE);
   endtask
@@ -1521,27 +1526,36 @@ module meshwork_thf_tb;
     wait_idle();
   endtask
 
-  // A flush every 20 ring cycles from the tile's first beat until its last one is accepted.
-  task automatic repeated_flushes(input int tile, input int most);
+  // A flush every 20 ring cycles from the tile's first beat until its last one is accepted. At least
+  // least_waiting of them must be acknowledged while the tile still waits for its window, before its
+  // fourth beat is accepted.
+  task automatic repeated_flushes(input int tile, input int most, input int least_waiting);
     realtime taken;
     int flushes;
+    int waiting;
     send(tile + 1);
     wait_source(128 * tile + 1);
     flushes = 0;
+    waiting = 0;
     while (source_index < 128 * (tile + 1) && flushes < most) begin
       fork
         repeat (20) @(posedge ring_clk);
         begin
           control(FLUSH, taken);
           wait_control_clear(0, taken, 10 * RING_PERIOD_NS);
+          if (source_index < 128 * tile + 4) waiting++;
         end
       join
       flushes++;
     end
-    $display("tile %0d: %0d flushes written until its last beat was accepted", tile, flushes);
+    $display("tile %0d: %0d flushes written until its last beat was accepted, %0d acknowledged before its fourth",
+             tile, flushes, waiting);
     if (source_index < 128 * (tile + 1))
       fail($sformatf("tile %0d: %0d of its beats accepted through %0d flushes written every 20 ring cycles", tile,
                      source_index - 128 * tile, flushes));
+    if (waiting < least_waiting)
+      fail($sformatf("tile %0d: %0d flushes acknowledged while it waited for its window, fewer than %0d", tile, waiting,
+                     least_waiting));
   endtask
 
   // the frame buffer as the first tiles leave it, checked once the block is idle after the flush
