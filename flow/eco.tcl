@@ -166,6 +166,87 @@ puts "ECO: $changed_cells cells swapped"
 # the swapped cells' nets on their placement estimate
 summary "after the swaps, unchanged nets extracted"
 
+# Slew left after the swaps is wire: the load is far from its driver along the net, and a faster
+# driver does not shorten the wire. A repeater halfway between the driver and the net's failing loads
+# takes every load at least as far from the driver as itself, so each of the two nets has about half
+# the wire. The routing session puts the repeater in (5_3_eco_repeaters.txt), as it does the hold
+# cells, since a new net cannot be timed here; sign-off times the result. The
+# timing is brought up to date first: a pin's slack read straight after the swaps came out thousands
+# of picoseconds off, and so did every report after it. A moved load needs setup to
+# spare for the repeater's delay (about 25 ps at SS for a BUFx4 on half the wire; 40 ps is kept).
+set repeater_cell BUFx4_ASAP7_75t_L
+set repeater_delay_ps 40.0
+proc pin_place {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc db_iterm {pin_name} {
+  set cut [string last / $pin_name]
+  set sta_inst [sta::find_instance [string range $pin_name 0 [expr {$cut - 1}]]]
+  if {$sta_inst eq "NULL"} { return "NULL" }
+  return [[sta::sta_to_db_inst $sta_inst] findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
+set failing [dict create]
+foreach pin_name [slew_violators] {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || [$pin is_top_level_port]} {
+    puts "ECO: slew at $pin_name, not a cell pin; no repeater"
+    exit 1
+  }
+  set iterm [db_iterm $pin_name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    puts "ECO: slew at $pin_name, not a load pin of the database; no repeater"
+    exit 1
+  }
+  dict lappend failing [[$iterm getNet] getName] $iterm
+}
+set repeater_file [open $::env(FLOW_BUILD)/5_3_eco_repeaters.txt.new w]
+set repeaters 0
+foreach {net_name loads} $failing {
+  set net [$block findNet $net_name]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[llength $drivers] != 1 || [$net getBTermCount] != 0} {
+    puts "ECO: slew on net $net_name, which has [llength $drivers] cell drivers and [$net getBTermCount] ports; no repeater"
+    exit 1
+  }
+  lassign [pin_place [lindex $drivers 0]] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_place $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set repeater_x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set repeater_y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  set reach [expr {abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)}]
+
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [pin_place $iterm] x y
+    if {$iterm in $loads || abs($x - $driver_x) + abs($y - $driver_y) >= $reach} {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set setup [get_property [sta::find_pin $pin_name] slack_max]
+      if {$setup < $::env(SETUP_MARGIN_PS) + $repeater_delay_ps} {
+        puts [format "ECO: slew on net %s: load %s has %.1f ps of setup, too little for a repeater" $net_name $pin_name $setup]
+        exit 1
+      }
+      lappend moved [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }
+  }
+  puts $repeater_file [join [list eco_repeater_$repeaters $repeater_cell eco_repeater_net_$repeaters $repeater_x $repeater_y {*}$moved] \t]
+  puts [format "ECO: slew on net %s: %s at (%.3f, %.3f) um takes %d of its loads" $net_name $repeater_cell \
+          [expr {$repeater_x / 1000.0}] [expr {$repeater_y / 1000.0}] [expr {[llength $moved] / 2}]]
+  incr repeaters
+}
+close $repeater_file
+file rename -force $::env(FLOW_BUILD)/5_3_eco_repeaters.txt.new $::env(FLOW_BUILD)/5_3_eco_repeaters.txt
+puts "ECO: $repeaters repeaters for slew"
+
 # Hold: an endpoint that the routed design leaves under ECO_HOLD_MARGIN_PS takes one delay cell in
 # front of it, at its pin: the smallest of the kit's HB cells whose delay at FF covers the shortfall to
 # the margin and ECO_HOLD_TARGET_PS more. The cell is chosen here and put in by the routing session

@@ -1,8 +1,8 @@
 # The ECO's edits on the routed database as detailed routing left it. Threshold swaps in place keep
-# every wire. Delay cells for hold (5_3_eco_hold.txt) are put in again in the order that the ECO put
-# them in, placed with every other cell locked, and their nets, with those of any other edit that
-# moved a pin, are routed again incrementally, the router keeping every other net's wires; antenna
-# repair follows until clean.
+# every wire. Delay cells for hold (5_3_eco_hold.txt) and repeaters for slew (5_3_eco_repeaters.txt)
+# are put in again in the order that the ECO put them in, placed with every other cell locked, and
+# their nets, with those of any other edit that moved a pin, are routed again incrementally, the
+# router keeping every other net's wires; antenna repair follows until clean.
 set database $::env(FLOW_BUILD)/5_2_route.odb
 source flow/load.tcl
 source flow/eco_route_procs.tcl
@@ -59,6 +59,43 @@ while {[gets $hold line] >= 0} {
   dict set rerouted $net_name 1
 }
 close $hold
+
+# repeaters for slew: repeater, cell, the new net, the place in DBU, then each load's instance and pin
+set repeaters [open $::env(FLOW_BUILD)/5_3_eco_repeaters.txt]
+while {[gets $repeaters line] >= 0} {
+  set loads [lassign [split $line \t] repeater cell net_name x y]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL" || [$block findInst $repeater] ne "NULL" || [$block findNet $net_name] ne "NULL" || [llength $loads] < 2} {
+    puts "ECO: repeater line does not fit the database: $line"
+    exit 1
+  }
+  set old_net ""
+  set iterms {}
+  foreach {load_name load_term} $loads {
+    set load [$block findInst $load_name]
+    set iterm [expr {$load eq "NULL" ? "NULL" : [$load findITerm $load_term]}]
+    if {$iterm eq "NULL" || ($old_net ne "" && [$iterm getNet] ne $old_net)} {
+      puts "ECO: repeater line does not fit the database: $line"
+      exit 1
+    }
+    set old_net [$iterm getNet]
+    lappend iterms $iterm
+  }
+  set inst [odb::dbInst_create $block $master $repeater]
+  set new_net [odb::dbNet_create $block $net_name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $old_net
+  [$inst findITerm Y] connect $new_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  dict set rerouted [$old_net getName] 1
+  dict set rerouted $net_name 1
+}
+close $repeaters
 global_connect
 
 # the new cells are legalized with every other cell locked, which keeps them where they were
@@ -80,7 +117,7 @@ if {[llength $added] > 0} {
   }
 }
 check_placement -verbose
-puts "ECO: [llength $added] delay cells added, [dict size $rerouted] nets to route again"
+puts "ECO: [llength $added] cells added, [dict size $rerouted] nets to route again"
 if {[dict size $rerouted] == 0} {
   # no edits but swaps in place: the routed database passes on as it is
   write_db $::env(FLOW_BUILD)/5_4_eco_route.odb

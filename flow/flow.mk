@@ -300,8 +300,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 	@grep -E "violations|ANT-" $(FLOW_LOGS)/5_2_detail_route.log | tail -3
 
 # 8 ECO on the routed database: setup and slew repair by threshold swaps on extracted parasitics at both
-# corners, written as a list of edits; a second session applies them to the routed database, and routes
-# again only nets whose pins an edit moved (a threshold swap moves none).
+# corners, a repeater on a net whose wire the swaps leave too slow, and a delay cell at an endpoint
+# under the hold margin, written as lists of edits; a second session applies them to the routed
+# database, and routes again only nets whose pins an edit moved (a threshold swap moves none).
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl,$(STAGE_SETTINGS) $(REPAIR_CORNERS))
 
@@ -310,7 +311,7 @@ $(FLOW_BUILD)/5_3_eco_changes.txt: $(FLOW_BUILD)/5_3_eco.stamp
 	@grep -E "^(== |worst slack|tns|slew violations|ECO:)" $(FLOW_LOGS)/5_3_eco.log
 
 $(FLOW_BUILD)/5_4_eco_route.stamp: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt $(FLOW_BUILD)/5_3_eco_repeaters.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.stamp
 	$(FLOW_ROUTER) flow/eco_route_retry.sh $(FLOW_LOGS)/5_4_eco_route.log $(FLOW_BUILD)/5_4_eco_prefree.txt \

@@ -109,7 +109,8 @@ database, and the floorplan check on a damaged copy, which must fail.
 
 `make signoff` builds the whole design from the checkout (synthesis, floorplan, scan, placement, clock
 trees, global and detailed routing, an ECO stage that repairs setup and slew on the routed database by
-swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, and mends the
+swapping LVT cells for their SLVT twins on extracted parasitics, which keeps every wire, puts a
+repeater halfway along any net whose wire still leaves a load over the slew limit, and mends the
 few endpoints that routing leaves under the hold margin with a delay cell each, routed incrementally,
 then fill and GDS; about two hours at eight threads), and builds each revision's layout from the
 database before it. The compact derivative joins only when asked for (`SIGNOFF_TARGETS='base eco1 eco2
