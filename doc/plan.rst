@@ -607,9 +607,11 @@ copying it (found by simulation and proved by ABC). New flops go on the nearest 
 gate and into the chain after the nearest flop of that gate. Gates that then drive nothing are
 removed, and where a new gate of the same cell would land within 10 um of a freed one, the freed gate
 is used again in place, keeping its name and site. The new cells are legalized into free sites with
-every other instance locked. The changed nets are then routed again incrementally, the patch's own
-cells take their SLVT twins where setup on extracted parasitics misses the 15 ps margin, and fill and
-GDS follow. The [frozen] table of each revision's sign-off names its new flops and removed gates,
+every other instance locked. The changed nets are then routed again incrementally, and the patch's
+own cells take their SLVT twins where setup on extracted parasitics misses the 15 ps margin. The
+patch's cones have had no hold repair, so an endpoint that the routed revision leaves under the 2 ps
+hold margin takes a delay cell in front of it, as in the base's ECO stage, and its nets are routed
+again. Fill and GDS follow. The [frozen] table of each revision's sign-off names its new flops and removed gates,
 written by flow/eco_except.py from the patch's change list.
 
 RTL freeze

@@ -141,22 +141,25 @@ $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb: $(ECO_BUILD)/eco$(1)/layout/6_1_route
 	  || { tail $$(@D)/logs/6_1_route.log; rm -f $$@; exit 1; }
 	@grep -E "violations|ANT-|ECO:" $$(@D)/logs/6_1_route.log | tail -4
 
-# setup on extracted parasitics at both corners; the patch's cells may take SLVT twins
+# setup and hold on extracted parasitics at both corners; the patch's cells may take SLVT twins, and an
+# endpoint under the hold margin a delay cell
 $(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp: $(ECO_BUILD)/eco$(1)/layout/6_1_route.odb $(ECO_BUILD)/eco$(1)/layout/1_synth.sdc eco-force
-	$$(call eco_stamp,$$(filter-out eco-force,$$^) flow/load.tcl flow/extract.tcl flow/eco_finish_timing.tcl,$$(STAGE_SETTINGS) $$(REPAIR_CORNERS))
+	$$(call eco_stamp,$$(filter-out eco-force,$$^) flow/load.tcl flow/extract.tcl flow/eco_finish_timing.tcl flow/eco_hold.tcl,$$(STAGE_SETTINGS) $$(REPAIR_CORNERS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_2_swaps.txt: $(ECO_BUILD)/eco$(1)/layout/6_2_timing.stamp
 	$$(ECO_ENV_$(1)) FLOW_CORNERS='$$(REPAIR_CORNERS)' $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish_timing.tcl \
 	  > $$(@D)/logs/6_2_timing.log 2>&1 || { tail $$(@D)/logs/6_2_timing.log; rm -f $$@; exit 1; }
 	@grep -E "^(== |worst slack|tns|ECO:)" $$(@D)/logs/6_2_timing.log
 
-# final database, DEF and netlists, then the GDS as the base flow streams it
+# the swaps and delay cells, the delay cells' nets routed incrementally, then the final database, DEF
+# and netlists, and the GDS as the base flow streams it
 $(ECO_BUILD)/eco$(1)/layout/6_final.stamp: $(ECO_BUILD)/eco$(1)/layout/6_2_swaps.txt eco-force
-	$$(call eco_stamp,$$(<D)/6_1_route.odb $$< flow/load.tcl flow/eco_finish.tcl,$$(STAGE_SETTINGS))
+	$$(call eco_stamp,$$(<D)/6_1_route.odb $$< $$(<D)/6_2_hold.txt flow/load.tcl flow/eco_finish.tcl flow/eco_hold.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$$(STAGE_SETTINGS))
 
 $(ECO_BUILD)/eco$(1)/layout/6_final.odb: $(ECO_BUILD)/eco$(1)/layout/6_final.stamp
-	$$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish.tcl \
-	  > $$(@D)/logs/6_3_final.log 2>&1 || { tail $$(@D)/logs/6_3_final.log; rm -f $$@; exit 1; }
+	$$(FLOW_ROUTER) flow/eco_route_retry.sh $$(@D)/logs/6_3_final.log $$(@D)/6_3_prefree.txt \
+	  $$(ECO_ENV_$(1)) $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/eco_finish.tcl \
+	  || { tail $$(@D)/logs/6_3_final.log; rm -f $$@; exit 1; }
 	@grep -E "ECO:" $$(@D)/logs/6_3_final.log
 
 $(ECO_BUILD)/eco$(1)/layout/klayout.lyt: $(ECO_BUILD)/eco$(1)/layout/6_final.odb

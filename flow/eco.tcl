@@ -247,72 +247,10 @@ close $repeater_file
 file rename -force $::env(FLOW_BUILD)/5_3_eco_repeaters.txt.new $::env(FLOW_BUILD)/5_3_eco_repeaters.txt
 puts "ECO: $repeaters repeaters for slew"
 
-# Hold: an endpoint that the routed design leaves under ECO_HOLD_MARGIN_PS takes one delay cell in
-# front of it, at its pin: the smallest of the kit's HB cells whose delay at FF covers the shortfall to
-# the margin and ECO_HOLD_TARGET_PS more. The cell is chosen here and put in by the routing session
-# (5_3_eco_hold.txt), since OpenROAD's estimator cannot time a new net on a design that read extracted
-# parasitics (EST-0104). The delays are those of the kit's LVT Liberty at the smallest slew and load
-# of its tables, at FF for hold and at SS for the setup that the endpoint must have to spare; the
-# endpoint's hold is timed again by sign-off on the routed result.
-set hold_cells {HB1xp67_ASAP7_75t_L 9.8 17.5 HB2xp67_ASAP7_75t_L 15.3 27.3 HB3xp67_ASAP7_75t_L 21.5 38.2 HB4xp67_ASAP7_75t_L 28.6 50.3}
-set hold_target [expr {$::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_HOLD_TARGET_PS)}]
-set hold_ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS) -sort_by_slack] {
-  lappend hold_ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
-}
-if {[llength $hold_ends] > 40} {
-  puts "ECO: [expr {[llength $hold_ends] / 2}] endpoints under the hold margin; the stage mends a few, not a repair's worth"
-  exit 1
-}
-set hold_file [open $::env(FLOW_BUILD)/5_3_eco_hold.txt.new w]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set mended [dict create]
-set index 0
-foreach {pin_name slack} $hold_ends {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || [$pin is_top_level_port]} {
-    puts "ECO: hold endpoint $pin_name is not a cell pin"
-    exit 1
-  }
-  set cut [string last / $pin_name]
-  set sta_load [sta::find_instance [string range $pin_name 0 [expr {$cut - 1}]]]
-  set load [expr {$sta_load eq "NULL" ? "NULL" : [sta::sta_to_db_inst $sta_load]}]
-  set load_term [string range $pin_name [expr {$cut + 1}] end]
-  if {$load eq "NULL" || [$load findITerm $load_term] eq "NULL"} {
-    puts "ECO: hold endpoint $pin_name: no such instance pin in the database"
-    exit 1
-  }
-  set shortfall [expr {$hold_target - $slack}]
-  set setup [get_property $pin slack_max]
-  set chosen ""
-  foreach {cell fast slow} $hold_cells {
-    if {$fast >= $shortfall} {
-      set chosen $cell
-      break
-    }
-  }
-  if {$chosen eq "" || $setup < $slow + $::env(SETUP_MARGIN_PS)} {
-    puts [format "ECO: hold %.1f ps at %s needs %.1f ps, with %.1f ps of setup; no delay cell fits" $slack $pin_name $shortfall $setup]
-    exit 1
-  }
-  set box [[$load findITerm $load_term] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  puts $hold_file [join [list eco_hold_$index $chosen [$load getName] $load_term eco_hold_net_$index $x $y] \t]
-  puts [format "ECO: hold %.1f ps at %s takes %s (about %.1f ps at FF), setup there %.1f ps" $slack $pin_name $chosen $fast $setup]
-  dict set mended $pin_name 1
-  incr index
-}
-close $hold_file
-file rename -force $::env(FLOW_BUILD)/5_3_eco_hold.txt.new $::env(FLOW_BUILD)/5_3_eco_hold.txt
-puts "ECO: $index delay cells for hold"
+# Hold: an endpoint that the routed design leaves under the margin takes a delay cell (flow/eco_hold.tcl),
+# put in by the routing session.
+source flow/eco_hold.tcl
+set mended [eco_choose_hold_cells $::env(FLOW_BUILD)/5_3_eco_hold.txt eco_hold]
 
-# every endpoint under the margin has its delay cell
 summary "after the ECO, unchanged nets extracted"
-foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN_PS) -sort_by_slack] {
-  set name [get_full_name [get_property $end endpoint]]
-  if {![dict exists $mended $name]} {
-    puts [format "ECO: hold %.1f ps at %s is below the %s ps margin and has no delay cell" [get_property $end slack] $name $::env(ECO_HOLD_MARGIN_PS)]
-    exit 1
-  }
-}
+eco_check_hold $mended

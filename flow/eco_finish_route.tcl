@@ -22,17 +22,7 @@ lappend nets {*}[eco_prefreed_nets]
 set rerouted [eco_global_route $block $nets $layout/reports/6_1_congestion.rpt]
 puts "ECO: $rerouted nets routed again"
 
-set route_args [list -output_drc $layout/reports/6_1_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-eco_detailed_route $block $route_args
-
-# each antenna repair needs another pass of the router
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  eco_detailed_route $block $route_args
-  incr round
-}
-check_antennas -report_file $layout/reports/6_1_antennas.rpt
+eco_route_with_antennas $block $layout/reports/6_1_route_drc.rpt $layout/reports/6_1_antennas.rpt
 
 check_placement -verbose
 report_design_area

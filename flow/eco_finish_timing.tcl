@@ -1,5 +1,5 @@
-# Functional ECO: timing on extracted parasitics, and threshold swaps of the patch's own cells where
-# setup misses its margin. The swaps go to a list that the final session applies.
+# Functional ECO: timing on extracted parasitics, threshold swaps of the patch's own cells where setup
+# misses its margin, and delay cells where hold does. Both go to lists that the final session applies.
 set layout $::env(ECO_LAYOUT)
 set database $layout/6_1_route.odb
 source flow/load.tcl
@@ -74,7 +74,9 @@ foreach swap $swaps {
 }
 close $out
 summary "after [llength $swaps] swaps"
-set hold [sta::worst_slack -min]
-if {$hold < $::env(ECO_HOLD_MARGIN_PS)} {
-  puts [format "ECO: hold slack %.1f ps is below the %s ps margin" $hold $::env(ECO_HOLD_MARGIN_PS)]
-}
+
+# Hold: the patch's cones and flops had no hold repair, so an endpoint under the margin takes a delay
+# cell here, which the final session puts in and routes.
+source flow/eco_hold.tcl
+set mended [eco_choose_hold_cells $layout/6_2_hold.txt $::env(ECO_PREFIX)_hold]
+eco_check_hold $mended

@@ -100,3 +100,15 @@ proc eco_detailed_route {block route_args} {
   exit 3
 }
 
+# Detailed routing, then antenna repair until clean; each repair needs another pass of the router.
+proc eco_route_with_antennas {block drc_report antenna_report} {
+  set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+  eco_detailed_route $block $route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    eco_detailed_route $block $route_args
+    incr round
+  }
+  check_antennas -report_file $antenna_report
+}

@@ -304,14 +304,14 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.stamp
 # under the hold margin, written as lists of edits; a second session applies them to the routed
 # database, and routes again only nets whose pins an edit moved (a threshold swap moves none).
 $(FLOW_BUILD)/5_3_eco.stamp: $(FLOW_BUILD)/5_2_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl,$(STAGE_SETTINGS) $(REPAIR_CORNERS))
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl,$(STAGE_SETTINGS) $(REPAIR_CORNERS))
 
 $(FLOW_BUILD)/5_3_eco_changes.txt: $(FLOW_BUILD)/5_3_eco.stamp
 	$(FLOW_OPENROAD_CORNERS) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || { tail $(FLOW_LOGS)/5_3_eco.log; rm -f $@; exit 1; }
 	@grep -E "^(== |worst slack|tns|slew violations|ECO:)" $(FLOW_LOGS)/5_3_eco.log
 
 $(FLOW_BUILD)/5_4_eco_route.stamp: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt $(FLOW_BUILD)/5_3_eco_repeaters.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl flow/eco_route_retry.sh,$(STAGE_SETTINGS))
+	$(call flow_stamp,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_eco_changes.txt $(FLOW_BUILD)/5_3_eco_hold.txt $(FLOW_BUILD)/5_3_eco_repeaters.txt flow/load.tcl flow/eco_route.tcl flow/eco_route_procs.tcl flow/eco_hold.tcl flow/eco_route_retry.sh,$(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.stamp
 	$(FLOW_ROUTER) flow/eco_route_retry.sh $(FLOW_LOGS)/5_4_eco_route.log $(FLOW_BUILD)/5_4_eco_prefree.txt \
