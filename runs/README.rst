@@ -186,6 +186,17 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 after detailed routing; 293 after the failed ECO route
      - 63,167 synthesized
      - as R9a
+   * - R10
+     - 44725ea clean clone, make signoff, eight threads
+     - base and both revisions built and signed off; SIGNOFF FAIL on each (slew of two pins; revision 2
+       also hold), own checks 6 of 6 each
+     - -15.6 after global route; +9.6 / +9.2 / +7.6 at SS (sign-off)
+     - -0.8 after global route; 0 (sign-off)
+     - +3.5 / +0.2 / -0.017 ps at FF (sign-off)
+     - 0
+     - 0 routing violations; drc passes
+     - 68,690 / 68,811 / 68,937 routed
+     - 46.84% starting
    * - C1
      - b72d732, compact derivative, working checkout, 6 threads
      - global route
@@ -207,5 +218,5 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 63,742 synthesized, 657 hold cells after the tree
      - 63.06% starting
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `r9_release.rst` (R9a and R9), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R8 (base and both revisions) are in `signoff.csv`; R8's worst paths and routing, placement and IR items are in `r8_worst_paths.txt` (flow/signoff_excerpt.py), its routed base's picture in `meshwork_thf_route.png`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `r9_release.rst` (R9a and R9), `r10_release.rst` (R10), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R8 (base and both revisions) are in `signoff.csv`; R8's worst paths and routing, placement and IR items are in `r8_worst_paths.txt` (flow/signoff_excerpt.py), its routed base's picture in `meshwork_thf_route.png`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

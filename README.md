@@ -14,25 +14,25 @@ of the north edge, pixels in at the west edge and out at the east, drawn up to M
 
 ## Status
 
-**Release 1.0 is not yet shown from a clean checkout, and no layout carries the flush repair yet.**
-Release 1.0 is revision 2 (doc/interface.rst, Revisions). The mover now holds a `FLUSH` back until
-every tile whose first beat was accepted before it has passed the lanes (`5c39ca9`), and the bench's
-run `flush` fails on the mover before that commit (`eae0699`). The base must therefore be laid out
-again and both revisions rebuilt on it. The release run R9, a fresh clone of `eae0699`
-(runs/r9_release.rst), repeated its trial's synthesis, placement and detailed routing exactly, and
-then stopped in the base's ECO route: the router's incremental pass stopped twice on pins that no
-edit touched (DRT-1231), and the third attempt left 293 metal spacing violations against the supply
-rails. Nothing of R9 is signed off, and the revisions were not built.
+**Release 1.0 is not yet shown from a clean checkout, and no signed-off layout carries the flush
+repair yet.** Release 1.0 is revision 2 (doc/interface.rst, Revisions). The mover now holds a `FLUSH`
+back until every tile whose first beat was accepted before it has passed the lanes (`5c39ca9`), and
+the bench's run `flush` fails on the mover before that commit (`eae0699`, with four flushes during
+one reload since `6ca610d`). The release run R10, a fresh clone of `44725ea` (runs/r10_release.rst),
+laid the base out again and rebuilt both revisions on it, and every own check passes on the three.
+`signoff run` fails on two loads of one 110 um net in every configuration, 322.5 ps at SS against the
+320 ps slew limit, which the ECO stage's threshold swaps could not mend, and in revision 2 also on
+hold, -0.017 ps at a flop that the patch added (+0.2 ps in revision 1). The base's other checks pass,
+with setup +9.6 ps at SS, hold +3.5 ps at FF, port-register skew 35.7 ps and clock insertion 335.7 ps;
+the clock-tree step's fix (`66f9954`) removed R9's clock slew miss (50.1 ps at TT, against 60),
+and its pending row, which sign-off now rejects as empty, is gone.
 
-A stopped pass leaves its wires in the session, and the retries had gone on in it. The ECO route now
-starts again from its input database with the named nets freed (`df18b68`), and the same stage run that way in R9's clone
-reached 0 violations. The base that it gave, signed off by hand in that clone, fails one check:
-`clocks`, a clock slew of 74.2 ps at TT against 60 at one register that the tree builder hung 49.5 um
-from its buffer (signoff/pending). Its other checks pass, with setup +10.7 ps at SS and hold +3.7 ps
-at FF. The clock tree step now moves a register that the builder leaves on a buffer level to the
-nearest leaf of its tree (`66f9954`); on R9's placement it moved that one register to a leaf 3.9 um
-away, and timing after the tree's repair was as before. Neither fix has been through a full run yet,
-so the next step is one clean-checkout `make signoff` of the base and both revisions.
+Two fixes follow from R10. The ECO stage now puts a repeater halfway along a net whose wire still
+leaves a load over the slew limit (`d7f2c68`), and the revisions now mend an endpoint under the hold
+margin with a delay cell, routed incrementally, as the base's ECO stage does (`21a70ae`). Both were
+run on R10's databases in scratch folders, not in a clean run: no pin was left over the slew limit
+(worst 318.9 ps), and the failing hold endpoint had +12.9 ps in revision 1 in the flow's timing.
+The next step is one clean-checkout `make signoff` of the base and both revisions.
 
 The layout before the repair was signed off in R8 (`0745666`, runs/r7_release.rst): the base and
 both revisions SIGNOFF PASS, own checks 6 of 6 and `--release` passing, though in two `make
@@ -43,7 +43,7 @@ The build now repeats at one commit: synthesis numbers its internal nets by firs
 instances, cells, places and connections (runs/r6_repeat.txt); the clean clones of R7 and R8 gave
 one detailed-routed base, wires included (runs/r7_repeat.txt), and equal sign-off figures and own
 checks for it. R9 and its trial R9a, clones of two commits with equal synthesis inputs, gave the same
-netlist checksum, detailed routing and ECO stage. The revisions' [frozen] except lists
+netlist checksum, detailed routing and ECO stage, and R10 the same netlist checksum again. The revisions' [frozen] except lists
 are written at build time from each patch's change list.
 
 The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
