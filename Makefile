@@ -63,11 +63,16 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # The compact derivative is not part of release 1.0 and joins only when asked for
 # (SIGNOFF_TARGETS='base eco1 eco2 compact'). Its chain then runs beside the base's, in a make of its
 # own (FLOW_VARIANT=compact) at COMPACT_THREADS.
-# Two jobs at a time: a detailed routing session holds 20 to 28 GB and two sign-off steps up to 40,
-# and at four jobs a revision's routing beside three sign-off steps ran a 47 GB machine out of memory
-# (the kernel ended the route). Routing sessions also take one lock (ROUTER_LOCK, flow/flow.mk), and
-# no sign-off step starts before the last layout is built (below).
+# Two jobs at a time: a detailed routing session holds 20 to 28 GB, and at four jobs a revision's
+# routing beside three sign-off steps ran a 47 GB machine out of memory (the kernel ended the route).
+# Routing sessions also take one lock (ROUTER_LOCK, flow/flow.mk), and no sign-off step starts before
+# the last layout is built (below). One `signoff run` holds 10 GB in the tool itself and more in the
+# tools it starts, and in R11 two of them side by side ran the machine out of memory again (the
+# kernel ended revision 2's run), so every `signoff run` step takes one lock (SIGNOFF_LOCK) and only
+# the own checks run beside it.
 SIGNOFF_JOBS ?= 2
+SIGNOFF_LOCK ?= build/signoff.lock
+SIGNOFF_ONE = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK)
 COMPACT_THREADS ?= 6
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_TARGETS ?= base $(ECO_REVISIONS:%=eco%)
@@ -103,7 +108,7 @@ signoff-run-compact signoff-own-compact: compact-gds
 signoff-run-compact: | signoff-run-eco2
 # Every layout of the run is built before any sign-off step starts. A revision's incremental route
 # peaked at 28 GB, and beside one sign-off step and a report of 3 GB the kernel
-# ended it on a 47 GB machine; the sign-off steps then run two at a time with no routing beside them.
+# ended it on a 47 GB machine; the sign-off steps then run with no routing beside them.
 signoff_layout_base = gds
 signoff_layout_eco1 = eco1-layout
 signoff_layout_eco2 = eco2-layout
@@ -115,13 +120,13 @@ compact-gds:
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=compact FLOW_THREADS=$(COMPACT_THREADS)
 
 $(foreach t,$(SIGNOFF_TARGETS),signoff-run-$(t)):
-	$(call signoff_step,run-$(@:signoff-run-%=%),signoff run $(signoff_config_$(@:signoff-run-%=%)) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(signoff_out_$(@:signoff-run-%=%)))
+	$(call signoff_step,run-$(@:signoff-run-%=%),$(SIGNOFF_ONE) signoff run $(signoff_config_$(@:signoff-run-%=%)) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(signoff_out_$(@:signoff-run-%=%)))
 
 $(foreach t,$(SIGNOFF_TARGETS),signoff-own-$(t)):
 	$(call signoff_step,own-$(@:signoff-own-%=%),$(MAKE) --no-print-directory own-checks $(signoff_own_$(@:signoff-own-%=%)))
 
 $(foreach t,$(SIGNOFF_TARGETS),signoff-release-$(t)): signoff-release-%: signoff-run-%
-	$(call signoff_step,release-$*,signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) --release --out build/signoff/$(signoff_out_$*)-release)
+	$(call signoff_step,release-$*,$(SIGNOFF_ONE) signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) --release --out build/signoff/$(signoff_out_$*)-release)
 
 # the full runs first, so that at two jobs make starts each revision's layout, which the next run
 # waits for, ahead of the own checks and the release runs

@@ -118,8 +118,9 @@ compact'`), in a make of its own beside the base (`COMPACT_THREADS`, six by defa
 configuration then gets `signoff run` with every group in both modes,
 `make own-checks` on its database and `signoff run --release`; the chains run side by side
 (`SIGNOFF_JOBS`, two; no two detailed routing sessions of 20 to 28 GB run at once, whichever make
-starts them, and the sign-off steps start only once every layout is built, so that the run fits
-47 GB), every step writes its verdict to build/signoff/status/, and the last lines
+starts them, the sign-off steps start only once every layout is built, and no two `signoff run`
+steps run at once (`SIGNOFF_LOCK`), only an own check beside one, so that the run fits 47 GB),
+every step writes its verdict to build/signoff/status/, and the last lines
 list them all. `SIGNOFF_ARGS=--record` renews runs/signoff.csv in the first runs, which the release
 runs then compare with. The own checks each print one line `own-check NAME: PASS|FAIL` with its figures: a
 scan shift simulation of all nine chains in Icarus on the netlist written from the routed database,
