@@ -103,6 +103,10 @@ Each bank is budgeted at 1.5 mW.
      - 3%
      -
    * - sign-off, current grid
+     - 1.57% (11.0 mV), in the base and each revision
+     - 1.56% (10.9 mV), in the base and each revision
+     - R11
+   * - sign-off, current grid, before the flush repair
      - 1.63% (11.4 mV)
      - 1.57% (11.0 mV)
      - R4
@@ -128,11 +132,11 @@ measures, one corner a session, on a routed database and its sign-off run's para
 arrival of ``clk`` at the pixel port registers and at the link port registers (a port register is a
 flop that a port of the group reaches, or that reaches one, with no register between), and the
 earliest (early arrival) and latest (late arrival) of all register and bank clock pins. The figures
-below are from run R8 (runs/r7_release.rst, excerpts in runs/r8_clock_arrival.txt), on the base and
+below are from run R11 (runs/r11_release.rst, excerpts in runs/r11_clock_arrival.txt), on the base and
 on each revision; where the three differ, the cell gives base / revision 1 / revision 2. Arrivals
 include the constraints' derates and rest on the banks' typical-only model where a bank clock pin is
 named: the latest pin is a bank's ``rclk`` at every corner, so the latest figures are estimates.
-"All port registers" is sign-off's own set, from the clocks check of R8's sign-off runs: it
+"All port registers" is sign-off's own set, from the clocks check of R11's sign-off runs: it
 counts nearly every register, which suggests that it counts those that ``scan_en`` reaches too; its
 definition was not read.
 
@@ -146,43 +150,43 @@ definition was not read.
      - FF
    * - ``clk``, mean at the pixel port registers (``s_axis``, ``m_axis``; 349 in the base and
        revision 1, 352 in revision 2)
-     - 289.8 / 290.0 / 290.3 ps
-     - 226.8 / 226.9 / 227.1 ps
-     - 192.6 / 192.6 / 192.8 ps
+     - 288.6 / 290.5 / 290.4 ps
+     - 225.3 / 226.9 / 226.8 ps
+     - 190.9 / 192.4 / 192.4 ps
    * - ``clk``, largest distance of a pixel port register from that mean
-     - 15.9 / 16.1 / 16.4 ps
-     - 14.3 / 14.4 / 14.6 ps
-     - 13.8 / 13.9 / 14.1 ps
+     - 13.8 / 15.7 / 15.7 ps
+     - 11.9 / 13.5 / 13.5 ps
+     - 11.3 / 12.8 / 12.8 ps
    * - ``clk``, mean at the 1,619 link port registers (``rf``, ``wb``)
-     - 291.3 / 291.2 / 291.3 ps
-     - 227.9 / 227.8 / 227.9 ps
-     - 193.5 / 193.3 / 193.5 ps
+     - 292.9 / 293.5 / 293.4 ps
+     - 229.4 / 230.0 / 229.9 ps
+     - 194.9 / 195.5 / 195.5 ps
    * - ``clk``, largest distance of a link port register from that mean
-     - 31.3 / 31.2 / 31.3 ps
-     - 24.6 / 24.5 / 24.6 ps
-     - 21.1 / 21.0 / 21.1 ps
-   * - ``clk``, earliest register clock pin (early arrival), at
-       ``out.collect_beat[2].beat_pixels[89]``
-     - 223.0 / 223.2 / 223.2 ps
-     - 172.8 ps
-     - 145.4 / 145.4 / 145.3 ps
-   * - ``clk``, latest clock pin (late arrival), at ``banks.bank[6]`` ``rclk``
-     - 317.2 ps
-     - 248.6 ps
-     - 211.3 / 211.2 / 211.3 ps
-   * - ``clk``, mean at all port registers, sign-off's set (10,990, 11,020 and 11,031), the
+     - 29.0 / 29.9 / 29.9 ps
+     - 28.0 / 28.8 / 28.8 ps
+     - 27.8 / 28.6 / 28.6 ps
+   * - ``clk``, earliest register clock pin (early arrival), at ``out.slot[0].row_beats[39]`` in
+       the base and ``out.slot[3].row_beats[179]`` in the revisions
+     - 221.9 / 222.1 / 221.9 ps
+     - 171.6 / 171.8 / 171.6 ps
+     - 144.0 / 144.2 / 144.0 ps
+   * - ``clk``, latest clock pin (late arrival), at ``banks.bank[5]`` ``rclk``
+     - 335.8 / 337.2 / 337.2 ps
+     - 267.3 / 268.7 / 268.7 ps
+     - 230.4 / 231.8 / 231.7 ps
+   * - ``clk``, mean at all port registers, sign-off's set (10,988, 11,018 and 11,029), the
        reference of the port budgets
-     - 264.6 / 264.7 / 264.8 ps
-     - 206.0 / 206.1 / 206.2 ps
-     - 174.0 / 174.1 / 174.1 ps
+     - 264.7 / 265.2 / 265.1 ps
+     - 206.1 / 206.5 / 206.5 ps
+     - 174.2 / 174.5 / 174.5 ps
    * - ``clk``, largest distance of a port register from that mean, sign-off
-     - 24.2 / 24.2 / 24.3 ps
-     - 20.4 / 20.3 / 20.4 ps
-     - 20.3 / 20.2 / 20.1 ps
+     - 35.5 / 36.5 / 36.4 ps
+     - 34.2 / 35.1 / 35.1 ps
+     - 34.1 / 35.0 / 35.0 ps
    * - ``ring_clk``, mean at the ring port registers (66 in the base and revision 1, 69 in revision 2)
-     - 137.6 / 137.5 / 138.0 ps
-     - 105.4 / 105.3 / 105.7 ps
-     - 87.4 / 87.4 / 87.7 ps
+     - 137.4 / 137.4 / 138.1 ps
+     - 104.6 / 104.6 / 105.2 ps
+     - 86.4 / 86.4 / 87.0 ps
 
 The insertion delay is capped at 350 ps at SS. The Liberty views carry the shortest and longest
 insertion delay of each clock, over every register and bank clock pin, as ``min_clock_tree_path`` and
@@ -466,10 +470,12 @@ tree keeps its structure, with any new flop on an existing leaf.
      - ``build/eco2/layout/6_final.odb``
      - ``build/views/eco2``
 
-Both revisions are signed off on their own configurations (run R8, on its base; earlier R5 on
-R4's). Against the base they change the timing little: setup at SS is +9.0 ps in revision 1 and
-+6.6 ps in revision 2 (+7.7 ps in the base), hold at FF +4.2 ps in all three, and the port registers
-stay within 24.2 and 24.3 ps of their mean arrival at SS. Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
+Both revisions are signed off on their own configurations (run R11, on its base, revision 2's
+``signoff run`` made again alone after the kernel ended the first; earlier R8 and R5 on the layouts
+before the flush repair). Against the base they change the timing little: setup at SS is +6.9 ps in
+revision 1 and +8.6 ps in revision 2 (+9.3 ps in the base), hold at FF +3.0 and +3.1 ps at a bank's
+write-data pin (an estimate; +3.5 ps in the base), and the port registers stay within 36.5 and
+36.4 ps of their mean arrival at SS (35.5 ps in the base). Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
 
 ``make views`` builds the three folders, and each is remade when its database changes. A database
 that is missing is built first, through the flow and the ECO stages. Every folder holds the same set
@@ -523,20 +529,24 @@ every corner.
      - Latest value
    * - setup slack of the bank stages (R, D and W of both lanes)
      - clock to output 218 ps and setup 50 ps, plus 10%
-     - not measured apart; the worst setup path of R4 (+12.1 ps at SS) does not end at a bank
+     - not measured apart; the worst setup path of R11 (+9.3 / +6.9 / +8.6 ps at SS, ``wb_ready`` to
+       ``mover.wb_words[180]``) does not end at a bank
    * - hold slack at the bank inputs at FF, and the delay cells in front of them
      - hold 50 ps at the address and data pins
-     - +2.9 ps at FF, ``lanes[1].update.update_word[43]`` into ``banks.bank[4]`` (R4); +2.1 ps in R3
+     - +3.0 and +3.1 ps at FF in revisions 1 and 2, ``lanes[1].update.update_word[46]`` into
+       ``banks.bank[5]`` (R11); +2.9 ps in R4
    * - clock arrival at the bank clock pins, and the latest insertion delay
      - 25 fF on each ``rclk`` and ``wclk`` pin
-     - 321.7 ps at SS with the late derate, at ``banks.bank[7]`` ``rclk`` (R4); 318.8 ps in R3
+     - 335.8 / 337.2 / 337.2 ps at SS with the late derate, at ``banks.bank[5]`` ``rclk`` (R11);
+       321.7 ps in R4
    * - static IR drop at the banks
      - 1.5 mW per bank in place of a power model
      - see Supplies and IR drop
    * - power of the banks
      - 1.5 mW per bank, 18 mW in all
      - sign-off's power check gives 88.5 mW to the macros at the workload's activity, from the bank's
-       Liberty tables (R4, an estimate); the block's total is 118.1 mW
+       Liberty tables (R11, revision 1, an estimate); the block's total is 118.2 / 118.3 / 118.3 mW
+       (R11)
    * - the clock-tree arcs of the Liberty views, where a bank clock pin is the latest
      - as the clock arrival above
      - 226.0 to 318.8 ps for ``clk`` in the SS view written from the R4 database (no OCV derate in

@@ -8,43 +8,40 @@ closed at 943 ps (1.06 GHz).
 
 ![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the routed base of run R8 (runs/r7_release.rst), before the flush repair, whose
+The picture is the routed base of run R11 (runs/r11_release.rst), with the flush repair, whose
 figures the table gives: twelve `fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
 of the north edge, pixels in at the west edge and out at the east, drawn up to M4.
 
 ## Status
 
-**Release 1.0 is not yet shown from a clean checkout, and no signed-off layout carries the flush
-repair yet.** Release 1.0 is revision 2 (doc/interface.rst, Revisions). The mover now holds a `FLUSH`
-back until every tile whose first beat was accepted before it has passed the lanes (`5c39ca9`), and
-the bench's run `flush` fails on the mover before that commit (`eae0699`, with four flushes during
-one reload since `6ca610d`). The release run R10, a fresh clone of `44725ea` (runs/r10_release.rst),
-laid the base out again and rebuilt both revisions on it, and every own check passes on the three.
-`signoff run` fails on two loads of one 110 um net in every configuration, 322.5 ps at SS against the
-320 ps slew limit, which the ECO stage's threshold swaps could not mend, and in revision 2 also on
-hold, -0.017 ps at a flop that the patch added (+0.2 ps in revision 1). The base's other checks pass,
-with setup +9.6 ps at SS, hold +3.5 ps at FF, port-register skew 35.7 ps and clock insertion 335.7 ps;
-the clock-tree step's fix (`66f9954`) removed R9's clock slew miss (50.1 ps at TT, against 60),
-and its pending row, which sign-off now rejects as empty, is gone.
+**The layout with the flush repair is signed off: the base and both revisions of run R11 pass
+`signoff run`, `signoff run --release` and every own check. Release 1.0 is still not shown by one
+clean-checkout `make signoff` alone**, since revision 2's sign-off step of that make was ended by the
+kernel and was run again alone in the same clone. Release 1.0 is revision 2 (doc/interface.rst, Revisions).
 
-Two fixes follow from R10. The ECO stage now puts a repeater halfway along a net whose wire still
-leaves a load over the slew limit (`d7f2c68`), and the revisions now mend an endpoint under the hold
-margin with a delay cell, routed incrementally, as the base's ECO stage does (`21a70ae`). Both were
-run on R10's databases in scratch folders, not in a clean run: no pin was left over the slew limit
-(worst 318.9 ps), and the failing hold endpoint had +12.9 ps in revision 1 in the flow's timing.
-The next step is one clean-checkout `make signoff` of the base and both revisions.
+The mover holds a `FLUSH` back until every tile whose first beat was accepted before it has passed
+the lanes (`5c39ca9`), and the bench's run `flush` fails on the mover before that commit (`eae0699`,
+with four flushes during one reload since `6ca610d`). The release run R11, a fresh clone of `4ab514b`
+(runs/r11_release.rst), laid the base out again with `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7
+SIGNOFF_ARGS=--record` and rebuilt both revisions on it. The ECO stage's repeater (`d7f2c68`) took
+three loads of the net whose slew failed R10 (worst signal slew now 318.9 ps at SS, against 320), and
+revision 1's hold repair (`21a70ae`) put one delay cell in front of the flop that failed R10's
+revision 2. In that make, the base and revision 1 gave SIGNOFF PASS in `signoff run` and in
+`--release`, and all three passed the own checks. Revision 2's `signoff run` was ended by the kernel
+for want of memory six minutes in, beside revision 1's release run, and its release run then failed
+`record` alone (no row recorded). Run again alone in the same clone with the same commands, revision
+2 gave SIGNOFF PASS (29 passed) and SIGNOFF PASS in `--release` (30 passed). Since then no two `signoff run` steps of
+`make signoff` run at once (`3c2f2a7`). The next step is one clean-checkout `make signoff` at that
+commit or later, which should now take about six hours (an estimate from R11's step times).
 
-The layout before the repair was signed off in R8 (`0745666`, runs/r7_release.rst): the base and
-both revisions SIGNOFF PASS, own checks 6 of 6 and `--release` passing, though in two `make
-signoff` runs of one clone rather than one. The table below gives R8's figures, for that layout.
-
-The build now repeats at one commit: synthesis numbers its internal nets by first use
+The build repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
 instances, cells, places and connections (runs/r6_repeat.txt); the clean clones of R7 and R8 gave
 one detailed-routed base, wires included (runs/r7_repeat.txt), and equal sign-off figures and own
-checks for it. R9 and its trial R9a, clones of two commits with equal synthesis inputs, gave the same
-netlist checksum, detailed routing and ECO stage, and R10 the same netlist checksum again. The revisions' [frozen] except lists
-are written at build time from each patch's change list.
+checks for it. R9, R10 and R11 gave the same netlist checksum, and R10 and R11 (clones of two commits
+with equal inputs up to detailed routing) the same detailed-routed base, wires included
+(runs/r11_repeat.txt). The revisions' [frozen] except lists are written at build time from each
+patch's change list.
 
 The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
 a quarter smaller) has its outline fixed at 175.608 x 117.180 um (63.06% starting utilization) after
@@ -62,18 +59,18 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 
 | Target (specification) | Limit | Measured, base and revisions | Run, commit | Compact derivative (trials C1, C2) |
 |---|---|---|---|---|
-| Core clock | 943 ps | setup +7.7 / +9.0 / +6.6 ps at SS, hold +4.2 / +4.2 / +4.2 ps at FF (base / revision 1 / revision 2; sign-off, extracted) | R8, 0745666 | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
-| Throughput | 128 cycles a tile | 128 cycles (`bench_tile_cycles`), each configuration | R8 | the same RTL and bench as revision 2, whose run gave 128 cycles (R8); not run under the derivative's configuration |
-| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,588 synthesized; 69,115 / 69,234 / 69,353 routed (1,361 hold delay cells in the base) | R8 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
-| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.92% on the scan netlist | R8 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
-| Insertion delay | at most 350 ps | 317.2 / 317.1 / 317.2 ps at the latest bank clock pin (own check, SS; bank pin: estimate) | R8 | not measured |
-| Port-register skew | 5% of the period | 24.2 / 24.2 / 24.3 ps at SS from the mean, none of 10,990 / 11,020 / 11,031 port registers over 47.15 ps | R8 | not measured |
-| SLVT share | at most 28% of cells | 4.40% / 4.41% / 4.41% of cells on the routed design | R8 | not measured |
-| Static IR drop | at most 3% per rail | 1.63% on VDD, 1.56% on VSS in each configuration (bank currents from their typical-only model: estimate) | R8 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (base), 100% and 100% (both revisions) | R8 | the same RTL and bench as revision 2; not run under the derivative's configuration |
-| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS (not measured again on R8) | R4 | not needed: both ECOs are in its RTL |
-| ECO 1 (revision 1) | at most 300 instances added or moved | 163 added (139 freed gates reused in place), 44 removed, 0 moved | R8 | in its RTL |
-| ECO 2 (revision 2) | at most 300 instances added or moved | 127 added (59 reused), 8 removed, 0 moved | R8 | in its RTL |
+| Core clock | 943 ps | setup +9.3 / +6.9 / +8.6 ps at SS, hold +3.5 / +3.0 / +3.1 ps at FF (base / revision 1 / revision 2; sign-off, extracted; the revisions' worst hold ends at a bank's write-data pin: estimate) | R11, 4ab514b | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
+| Throughput | 128 cycles a tile | 128 cycles (`bench_tile_cycles`), each configuration | R11 | the same RTL and bench as revision 2, whose run gave 128 cycles (R11); not run under the derivative's configuration |
+| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,155 / 63,427 / 63,935 synthesized (sign-off's count); 68,691 / 68,813 / 68,939 routed (2,095 HB delay cells in the base) | R11 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.84% on the scan netlist | R11 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
+| Insertion delay | at most 350 ps | 335.8 / 337.2 / 337.2 ps at the latest bank clock pin (own check, SS; bank pin: estimate) | R11 | not measured |
+| Port-register skew | 5% of the period | 35.5 / 36.5 / 36.4 ps at SS from the mean, none of 10,988 / 11,018 / 11,029 port registers over 47.15 ps | R11 | not measured |
+| SLVT share | at most 28% of cells | 4.11% / 4.11% / 4.10% of cells on the routed design | R11 | not measured |
+| Static IR drop | at most 3% per rail | 1.57% on VDD, 1.56% on VSS in each configuration (bank currents from their typical-only model: estimate) | R11 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (base), 100% and 100% (both revisions) | R11 | the same RTL and bench as revision 2; not run under the derivative's configuration |
+| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS (not measured again since R4) | R4 | not needed: both ECOs are in its RTL |
+| ECO 1 (revision 1) | at most 300 instances added or moved | 179 added (178 by the patch, of which 127 freed gates reused in place, and 1 hold delay cell), 57 removed, 0 moved | R11 | in its RTL |
+| ECO 2 (revision 2) | at most 300 instances added or moved | 140 added (40 reused), 14 removed, 0 moved | R11 | in its RTL |
 
 ## Layout of the repository
 
