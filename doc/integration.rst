@@ -105,7 +105,7 @@ Each bank is budgeted at 1.5 mW.
    * - sign-off, current grid
      - 1.57% (11.0 mV), in the base and each revision
      - 1.56% (10.9 mV), in the base and each revision
-     - R11
+     - R12 (R11 the same)
    * - sign-off, current grid, before the flush repair
      - 1.63% (11.4 mV)
      - 1.57% (11.0 mV)
@@ -132,11 +132,11 @@ measures, one corner a session, on a routed database and its sign-off run's para
 arrival of ``clk`` at the pixel port registers and at the link port registers (a port register is a
 flop that a port of the group reaches, or that reaches one, with no register between), and the
 earliest (early arrival) and latest (late arrival) of all register and bank clock pins. The figures
-below are from run R11 (runs/r11_release.rst, excerpts in runs/r11_clock_arrival.txt), on the base and
-on each revision; where the three differ, the cell gives base / revision 1 / revision 2. Arrivals
+below are from run R12 (runs/r12_release.rst, excerpts in runs/r12_clock_arrival.txt; R11's databases
+and figures were the same), on the base and on each revision; where the three differ, the cell gives base / revision 1 / revision 2. Arrivals
 include the constraints' derates and rest on the banks' typical-only model where a bank clock pin is
 named: the latest pin is a bank's ``rclk`` at every corner, so the latest figures are estimates.
-"All port registers" is sign-off's own set, from the clocks check of R11's sign-off runs: it
+"All port registers" is sign-off's own set, from the clocks check of R12's sign-off runs: it
 counts nearly every register, which suggests that it counts those that ``scan_en`` reaches too; its
 definition was not read.
 
@@ -470,9 +470,9 @@ tree keeps its structure, with any new flop on an existing leaf.
      - ``build/eco2/layout/6_final.odb``
      - ``build/views/eco2``
 
-Both revisions are signed off on their own configurations (run R11, on its base, revision 2's
-``signoff run`` made again alone after the kernel ended the first; earlier R8 and R5 on the layouts
-before the flush repair). Against the base they change the timing little: setup at SS is +6.9 ps in
+Both revisions are signed off on their own configurations, with the base, in one ``make signoff`` of
+release run R12 (earlier R11 on the same databases, and R8 and R5 on the layouts before the flush
+repair). Against the base they change the timing little: setup at SS is +6.9 ps in
 revision 1 and +8.6 ps in revision 2 (+9.3 ps in the base), hold at FF +3.0 and +3.1 ps at a bank's
 write-data pin (an estimate; +3.5 ps in the base), and the port registers stay within 36.5 and
 36.4 ps of their mean arrival at SS (35.5 ps in the base). Revision 1 adds 30 flops and revision 2 another 14, all on existing leaves of the tree.
@@ -529,28 +529,32 @@ every corner.
      - Latest value
    * - setup slack of the bank stages (R, D and W of both lanes)
      - clock to output 218 ps and setup 50 ps, plus 10%
-     - not measured apart; the worst setup path of R11 (+9.3 / +6.9 / +8.6 ps at SS, ``wb_ready`` to
+     - not measured apart; the worst setup path of R12 (+9.3 / +6.9 / +8.6 ps at SS, ``wb_ready`` to
        ``mover.wb_words[180]``) does not end at a bank
    * - hold slack at the bank inputs at FF, and the delay cells in front of them
      - hold 50 ps at the address and data pins
      - +3.0 and +3.1 ps at FF in revisions 1 and 2, ``lanes[1].update.update_word[46]`` into
-       ``banks.bank[5]`` (R11); +2.9 ps in R4
+       ``banks.bank[5]`` (R12); +2.9 ps in R4
    * - clock arrival at the bank clock pins, and the latest insertion delay
      - 25 fF on each ``rclk`` and ``wclk`` pin
-     - 335.8 / 337.2 / 337.2 ps at SS with the late derate, at ``banks.bank[5]`` ``rclk`` (R11);
+     - 335.8 / 337.2 / 337.2 ps at SS with the late derate, at ``banks.bank[5]`` ``rclk`` (R12);
        321.7 ps in R4
    * - static IR drop at the banks
      - 1.5 mW per bank in place of a power model
      - see Supplies and IR drop
    * - power of the banks
      - 1.5 mW per bank, 18 mW in all
-     - sign-off's power check gives 88.5 mW to the macros at the workload's activity, from the bank's
-       Liberty tables (R11, revision 1, an estimate); the block's total is 118.2 / 118.3 / 118.3 mW
-       (R11)
+     - sign-off's power check gives the block 118.2 / 118.3 / 118.3 mW at TT on the workload (R12).
+       Its instance table gives the twelve banks 70.5 mW in each configuration, from the bank's
+       Liberty tables (an estimate), and sums to 100.2 / 100.3 / 100.3 mW, 18.0 mW under the total;
+       where the tool counts those 18.0 mW (twelve times the 1.5 mW budget) was not read. Earlier
+       notes gave 88.5 mW to the macros, which is 70.5 plus 18.0 mW
    * - the clock-tree arcs of the Liberty views, where a bank clock pin is the latest
      - as the clock arrival above
-     - 226.0 to 318.8 ps for ``clk`` in the SS view written from the R4 database (no OCV derate in
-       the view)
+     - for ``clk`` in the SS views written from R12's databases (``make views-one``), from the
+       ``min_clock_tree_path`` to the ``max_clock_tree_path`` arc: rise 224.1 to 307.8 / 224.3 to
+       309.2 / 224.1 to 309.1 ps, fall 240.5 to 335.7 / 240.9 to 337.2 / 240.7 to 337.1 ps (base /
+       revision 1 / revision 2; runs/r12_views.txt); 226.0 to 318.8 ps in R4's view
 
 Compact derivative
 ------------------

@@ -8,40 +8,54 @@ closed at 943 ps (1.06 GHz).
 
 ![Routed layout](runs/meshwork_thf_route.png)
 
-The picture is the routed base of run R11 (runs/r11_release.rst), with the flush repair, whose
-figures the table gives: twelve `fakeregfile_128x64` banks in six facing pairs across the upper part of the core under the link pins
-of the north edge, pixels in at the west edge and out at the east, drawn up to M4.
+The picture is the routed base of run R12 (runs/r12_release.rst), whose figures the table gives;
+R11 built the same database, hash for hash: twelve `fakeregfile_128x64` banks in six facing pairs
+across the upper part of the core under the link pins of the north edge, pixels in at the west edge
+and out at the east, drawn up to M4.
 
 ## Status
 
-**The layout with the flush repair is signed off: the base and both revisions of run R11 pass
-`signoff run`, `signoff run --release` and every own check. Release 1.0 is still not shown by one
-clean-checkout `make signoff` alone**, since revision 2's sign-off step of that make was ended by the
-kernel and was run again alone in the same clone. Release 1.0 is revision 2 (doc/interface.rst, Revisions).
+**Release 1.0 is commit `b0edc90`, shown by run R12: one `make signoff` in a fresh clone of that
+commit, with a build folder that started empty, gave SIGNOFF PASS for `meshwork_thf`,
+`meshwork_thf_eco1` and `meshwork_thf_eco2` in `signoff run` and in `signoff run --release`, and
+every own check passed on each (6 of 6).** Release 1.0 is revision 2 (doc/interface.rst, Revisions);
+the base and revision 1 are its earlier states on the same routed database.
+
+R12 (runs/r12_release.rst) ran `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--record`
+from 07:34 to 13:15 UTC on 2026-12-26: the layouts took 3 hours 28 minutes, and the six sign-off
+runs, one at a time under the lock of `3c2f2a7`, 2 hours 13 minutes. Its make printed:
+
+```
+PASS run-base: SIGNOFF PASS meshwork_thf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+PASS own-base: own-checks: 6 passed, 0 failed
+PASS release-base: SIGNOFF PASS meshwork_thf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+PASS run-eco1: SIGNOFF PASS meshwork_thf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+PASS own-eco1: own-checks: 6 passed, 0 failed
+PASS release-eco1: SIGNOFF PASS meshwork_thf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+PASS run-eco2: SIGNOFF PASS meshwork_thf_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+PASS own-eco2: own-checks: 6 passed, 0 failed
+PASS release-eco2: SIGNOFF PASS meshwork_thf_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+signoff: 0 steps failed
+```
 
 The mover holds a `FLUSH` back until every tile whose first beat was accepted before it has passed
 the lanes (`5c39ca9`), and the bench's run `flush` fails on the mover before that commit (`eae0699`,
-with four flushes during one reload since `6ca610d`). The release run R11, a fresh clone of `4ab514b`
-(runs/r11_release.rst), laid the base out again with `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=7
-SIGNOFF_ARGS=--record` and rebuilt both revisions on it. The ECO stage's repeater (`d7f2c68`) took
-three loads of the net whose slew failed R10 (worst signal slew now 318.9 ps at SS, against 320), and
-revision 1's hold repair (`21a70ae`) put one delay cell in front of the flop that failed R10's
-revision 2. In that make, the base and revision 1 gave SIGNOFF PASS in `signoff run` and in
-`--release`, and all three passed the own checks. Revision 2's `signoff run` was ended by the kernel
-for want of memory six minutes in, beside revision 1's release run, and its release run then failed
-`record` alone (no row recorded). Run again alone in the same clone with the same commands, revision
-2 gave SIGNOFF PASS (29 passed) and SIGNOFF PASS in `--release` (30 passed). Since then no two `signoff run` steps of
-`make signoff` run at once (`3c2f2a7`). The next step is one clean-checkout `make signoff` at that
-commit or later, which should now take about six hours (an estimate from R11's step times).
+with four flushes during one reload since `6ca610d`). The ECO stage's repeater (`d7f2c68`) takes
+three loads of the one net whose slew failed R10 (worst signal slew 318.9 ps at SS, against 320),
+and revision 1's hold repair (`21a70ae`) puts one delay cell in front of the flop that failed R10's
+revision 2. R11, a clone of `4ab514b` with the same flow and design inputs, had signed off the same
+three databases, but one of its sign-off steps was ended by the kernel for want of memory when two
+ran side by side (runs/r11_release.rst); since `3c2f2a7` only one runs at a time.
 
 The build repeats at one commit: synthesis numbers its internal nets by first use
 (flow/net_order.py), and two clones of `4bc48d5` built to detailed placement gave the same
 instances, cells, places and connections (runs/r6_repeat.txt); the clean clones of R7 and R8 gave
-one detailed-routed base, wires included (runs/r7_repeat.txt), and equal sign-off figures and own
-checks for it. R9, R10 and R11 gave the same netlist checksum, and R10 and R11 (clones of two commits
-with equal inputs up to detailed routing) the same detailed-routed base, wires included
-(runs/r11_repeat.txt). The revisions' [frozen] except lists are written at build time from each
-patch's change list.
+one detailed-routed base, wires included (runs/r7_repeat.txt). R9 to R12 gave the same netlist
+checksum, R10, R11 and R12 the same detailed-routed base, and R11 and R12 (clones of two commits
+with equal flow inputs) the same final databases of the base and both revisions, wires included
+(runs/r12_repeat.txt), and equal sign-off figures (runs/signoff.csv is unchanged by R12's
+recording). The revisions' [frozen] except lists are written at build time from each patch's change
+list.
 
 The compact derivative `meshwork_thf_compact` (revision 2's function on a 3:2 die of 20,577.7 um²,
 a quarter smaller) has its outline fixed at 175.608 x 117.180 um (63.06% starting utilization) after
@@ -59,18 +73,18 @@ The RTL was frozen at commit `cac8b8c` and changed since only where a report ask
 
 | Target (specification) | Limit | Measured, base and revisions | Run, commit | Compact derivative (trials C1, C2) |
 |---|---|---|---|---|
-| Core clock | 943 ps | setup +9.3 / +6.9 / +8.6 ps at SS, hold +3.5 / +3.0 / +3.1 ps at FF (base / revision 1 / revision 2; sign-off, extracted; the revisions' worst hold ends at a bank's write-data pin: estimate) | R11, 4ab514b | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
-| Throughput | 128 cycles a tile | 128 cycles (`bench_tile_cycles`), each configuration | R11 | the same RTL and bench as revision 2, whose run gave 128 cycles (R11); not run under the derivative's configuration |
-| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,155 / 63,427 / 63,935 synthesized (sign-off's count); 68,691 / 68,813 / 68,939 routed (2,095 HB delay cells in the base) | R11 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
-| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.84% on the scan netlist | R11 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
-| Insertion delay | at most 350 ps | 335.8 / 337.2 / 337.2 ps at the latest bank clock pin (own check, SS; bank pin: estimate) | R11 | not measured |
-| Port-register skew | 5% of the period | 35.5 / 36.5 / 36.4 ps at SS from the mean, none of 10,988 / 11,018 / 11,029 port registers over 47.15 ps | R11 | not measured |
-| SLVT share | at most 28% of cells | 4.11% / 4.11% / 4.10% of cells on the routed design | R11 | not measured |
-| Static IR drop | at most 3% per rail | 1.57% on VDD, 1.56% on VSS in each configuration (bank currents from their typical-only model: estimate) | R11 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
-| Coverage | 90% of lines and branches | 99.8% and 99.5% (base), 100% and 100% (both revisions) | R11 | the same RTL and bench as revision 2; not run under the derivative's configuration |
-| ECO reserves | G stage keeps about 50 ps | depth gate +162.1 / +168.9 ps, fill select +336.6 / +376.2 ps at SS (not measured again since R4) | R4 | not needed: both ECOs are in its RTL |
-| ECO 1 (revision 1) | at most 300 instances added or moved | 179 added (178 by the patch, of which 127 freed gates reused in place, and 1 hold delay cell), 57 removed, 0 moved | R11 | in its RTL |
-| ECO 2 (revision 2) | at most 300 instances added or moved | 140 added (40 reused), 14 removed, 0 moved | R11 | in its RTL |
+| Core clock | 943 ps | setup +9.3 / +6.9 / +8.6 ps at SS, hold +3.5 / +3.0 / +3.1 ps at FF (base / revision 1 / revision 2; sign-off, extracted; the revisions' worst hold ends at a bank's write-data pin: estimate) | R12, b0edc90 (R11 the same) | setup +5.4 ps, hold +3.7 ps in the flow's timing after global route (C2; not extracted, not signed off) |
+| Throughput | 128 cycles a tile | 128 cycles (`bench_tile_cycles`), each configuration | R12 | the same RTL and bench as revision 2, whose run gave 128 cycles (R12); not run under the derivative's configuration |
+| Size | at most 70,000 routed standard cells (corrected from the estimate of 48,000) | 63,155 / 63,427 / 63,935 synthesized (sign-off's count); 68,691 / 68,813 / 68,939 routed (2,095 HB delay cells in the base) | R12 | 63,742 synthesized; 657 + 184 hold cells by global route (C1) |
+| Outline | 3:2, from 46% starting utilization | die 202.878 x 135.270 um (27,443.3 um²); 46.84% on the scan netlist | R12 | die 175.608 x 117.180 um (20,577.7 um², at most 20,582.5), 3:2; 63.06% on the scan netlist (its own target, doc/plan.rst) |
+| Insertion delay | at most 350 ps | 335.8 / 337.2 / 337.2 ps at the latest bank clock pin (own check, SS; bank pin: estimate) | R12 | not measured |
+| Port-register skew | 5% of the period | 35.5 / 36.5 / 36.4 ps at SS from the mean, none of 10,988 / 11,018 / 11,029 port registers over 47.15 ps | R12 | not measured |
+| SLVT share | at most 28% of cells | 4.11% / 4.11% / 4.10% of cells on the routed design | R12 | not measured |
+| Static IR drop | at most 3% per rail | 1.57% on VDD, 1.56% on VSS in each configuration (bank currents from their typical-only model: estimate) | R12 | 1.75% on VDD, 2.34% on VSS, OpenROAD's estimate on the tree database (C2), not sign-off's |
+| Coverage | 90% of lines and branches | 99.8% and 99.5% (base), 100% and 100% (both revisions) | R12 | the same RTL and bench as revision 2; not run under the derivative's configuration |
+| ECO reserves | G stage keeps about 50 ps | depth gate +179.7 / +170.2 ps (lanes 0 / 1) in the base, +162.3 / +147.9 ps in revision 1, +162.0 / +149.8 ps in revision 2; fill select +346.9 / +396.0, +331.3 / +384.4 and +292.0 / +319.2 ps (SS, sign-off parasitics; runs/r12_eco_paths.txt) | R12 | not needed: both ECOs are in its RTL |
+| ECO 1 (revision 1) | at most 300 instances added or moved | 179 added (178 by the patch, of which 127 freed gates reused in place, and 1 hold delay cell), 57 removed, 0 moved | R12 | in its RTL |
+| ECO 2 (revision 2) | at most 300 instances added or moved | 140 added (40 reused), 14 removed, 0 moved | R12 | in its RTL |
 
 ## Layout of the repository
 
@@ -110,7 +124,8 @@ swapping LVT cells for their SLVT twins on extracted parasitics, which keeps eve
 repeater halfway along any net whose wire still leaves a load over the slew limit, and mends the
 few endpoints that routing leaves under the hold margin with a delay cell each, routed incrementally,
 then fill and GDS; about two hours at eight threads), and builds each revision's layout from the
-database before it. The compact derivative joins only when asked for (`SIGNOFF_TARGETS='base eco1 eco2
+database before it. In R12 the whole make, three layouts and nine sign-off steps, took 5 hours 41
+minutes at `FLOW_THREADS=8 SIGNOFF_THREADS=7`. The compact derivative joins only when asked for (`SIGNOFF_TARGETS='base eco1 eco2
 compact'`), in a make of its own beside the base (`COMPACT_THREADS`, six by default). Each
 configuration then gets `signoff run` with every group in both modes,
 `make own-checks` on its database and `signoff run --release`; the chains run side by side
