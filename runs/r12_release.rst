@@ -102,67 +102,80 @@ clone (views, ECO reserves) or in R12's clone (clock arrival):
      - Base
      - Revision 1
      - Revision 2
-     - R11 (base / revision 1 / revision 2)
+     - R11
+     - R4 (base) / R5 (revision 1 / revision 2)
    * - setup at SS
      - +9.3 ps
      - +6.9 ps
      - +8.6 ps
      - the same
+     - +12.1 / +10.5 / +12.0 ps
    * - hold at FF
      - +3.5 ps
      - +3.0 ps (at a bank's ``wdata_in``: estimate)
      - +3.1 ps (at a bank's ``wdata_in``: estimate)
      - the same
+     - +2.9 / +4.9 / +3.8 ps
    * - worst signal slew at SS
      - 318.9 ps
      - 318.9 ps
      - 318.9 ps
      - the same
+     - 318.3 ps each
    * - clock slew at TT
      - 50.1 ps
      - 50.1 ps
      - 50.1 ps
      - the same
+     - 49.2 ps (R4)
    * - port-register skew at SS
      - 35.5 ps
      - 36.5 ps
      - 36.4 ps
      - the same
+     - 24.5 / 23.4 / 23.0 ps
    * - IR drop, VDD / VSS (estimate)
      - 1.57% / 1.56%
      - 1.57% / 1.56%
      - 1.57% / 1.56%
      - the same
+     - 1.63% / 1.57% each
    * - power at TT on the workload
      - 118.2 mW
      - 118.3 mW
      - 118.3 mW
      - the same
+     - 118.1 / 118.2 / 118.3 mW
    * - wire length
      - 596,484 um
      - 598,397 um
      - 599,909 um
      - the same
+     - 586,130 um (R4)
    * - clock insertion at SS (own check; estimate)
      - 335.8 ps
      - 337.2 ps
      - 337.2 ps
      - the same
+     - 321.7 / 322.5 / 323.4 ps
    * - SLVT share (own check)
      - 4.11%
      - 4.11%
      - 4.10%
      - the same
+     - 3.82 / 3.83 / 3.82%
    * - routed standard cells (own check)
      - 68,691
      - 68,813
      - 68,939
      - the same
+     - 69,213 / 69,332 / 69,451
    * - instances added / removed / moved (sign-off's frozen check)
      -
      - 179 / 57 / 0 (178 by the patch, 1 hold cell)
      - 140 / 14 / 0
      - the same
+     - 164 / 45 / 0 and 126 / 7 / 0
 
 Every figure that the three ``signoff run --record`` steps wrote to runs/signoff.csv equals R11's,
 so the file is unchanged. The sign-off excerpt runs/r12_worst_paths.txt (flow/signoff_excerpt.py on
