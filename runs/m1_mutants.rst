@@ -115,3 +115,46 @@ handshake differed nowhere at 0.943 ns with 40 ns resets, nor at a 30 ns ``clk``
 A 30 ns ``clk`` with 40 ns resets (two ``clk`` edges) gave 28 differences of 40. That same stimulus
 makes the RTL fail the bench's port checks 132 times and trips the mover's answer assertion, so it
 is outside the interface and makes no test. 19 of 20 is what the bench can reach on this draw.
+
+Snapshot acknowledge released on a high request
+-----------------------------------------------
+
+A fault outside the draw passed every bench run of 3bab5b3. It changes the release condition of the
+snapshot acknowledge in ``rtl/thf_cfg.sv``:
+
+.. code-block:: text
+
+   old: end else if (~snapshot_request_sync) begin
+   new: end else if (!(~snapshot_request_sync)) begin
+
+The acknowledge then falls in the cycle after each copy while the request is still high, so it toggles
+and the counters are copied again every second cycle until the request falls on the ``clk`` side.
+Whether it is left high depends on the number of ``clk`` edges that see the request. When it is, the
+ring side never sees it fall, snapshot pending stays set and no later snapshot completes. At 0.943 ns
+against 10 ns it is always left low, by the following reasoning. Counting ``clk`` edges from the
+first after the request rises, the ring side first samples the acknowledge high less than 0.57 ns
+after an odd-numbered edge. The request falls 20 ns later, which is 22 edges on, so the ``clk`` side
+sees it high on an even number of edges and the acknowledge ends low. Every snapshot in the bench
+completed. The interface does not fix the cycle of the copy within the handshake, so the later
+copies alone are not something the bench can fail.
+
+The ``ring`` run now ends with snapshots and commits at four slower ``clk`` periods, 6.6, 4.3, 3.1
+and 1.9 ns, which is 1.5 to 5.3 times ``ring_clk`` and within the interface's lowest ratio of 1.5.
+At each period it makes ten pairs, the k-th after a wait of k ring cycles, so that the request meets
+the ``clk`` edges in different phases. It waits for each pending bit to clear and then checks the
+counters and ``STATUS`` once. On the RTL the ``ring`` run passes, as do the other nine. On a source
+copy with the fault it fails at the first period:
+
+.. code-block:: text
+
+   BENCH FAIL CONTROL bit 2 never cleared (9956.237 ns)
+   BENCH FAIL CONTROL bit 2 never cleared (11736.237 ns)
+   BENCH FAIL 10 errors in run ring
+
+The same fault in the commit acknowledge (``~commit_request_sync``, one handshake earlier in the file)
+was already caught by ``reset_core`` ("a core reset 28000 ps after a commit cleared it, which must be
+held there") and now also fails the new phase with "CONTROL bit 0 never cleared". With the new phase
+``signoff run --only lock,design,bench,coverage,mutants`` gives bench 14 of 14, lines 99.8% and
+branches 99.5%, and mutants 30 of 30 and 19 of 20. The survivor is the held snapshot argued above,
+numbered 95 in the draw of the current RTL. Each revision's bench passes on its patched copy (15 of 15
+and 16 of 16).

@@ -14,6 +14,7 @@ module meshwork_thf_tb;
   localparam real HELD_COMMIT_NS = 15 * RING_PERIOD_NS;
   localparam int STALL_LIMIT = 8000;
   localparam int REPEATED_FLUSH_LATENCY = 400;
+  localparam int SLOW_HANDSHAKES = 10;
 
   // registers of the ring
   localparam logic [7:0] CONTROL = 8'h00;
@@ -926,6 +927,7 @@ module meshwork_thf_tb;
   endtask
 
   // Commits under output backpressure and at a tile's first beat: each tile takes one configuration.
+  // Then snapshots and commits with clk slowed towards the lowest ratio to ring_clk.
   task automatic run_ring();
     realtime taken;
     realtime data_edge;
@@ -979,6 +981,34 @@ module meshwork_thf_tb;
 
     send(tile_total);
     finish_stream(STATUS_IDLE);
+    slow_clk_handshakes();
+  endtask
+
+  // Snapshots and commits with clk at 1.5 to 5.3 times ring_clk, each after a different wait. An
+  // acknowledge released while its request is still high ends low at the rated clocks, where the
+  // request always falls in a phase that hides it, but can end high at other ratios. This comes last
+  // in its run, since guard_edges assumes one clk period throughout.
+  task automatic slow_clk_handshakes();
+    realtime taken;
+    real periods [0:3] = '{6.6, 4.3, 3.1, 1.9};
+
+    foreach (periods[p]) begin
+      wait_clk(1);
+      period_ns = periods[p];
+      high_ns = $floor(period_ns * 500.0) / 1000.0;
+      wait_clk(4);
+      for (int k = 0; k < SLOW_HANDSHAKES; k++) begin
+        repeat (k) @(posedge ring_clk);
+        control(SNAPSHOT, taken);
+        wait_control_clear(2, taken, 0.0);
+        control(COMMIT, taken);
+        wait_control_clear(0, taken, 0.0);
+      end
+      read_snapshot();
+      check_status(STATUS_IDLE, 8'hFF);
+      check_counters();
+      $display("%0d snapshots and commits with a clk period of %0.1f ns", SLOW_HANDSHAKES, period_ns);
+    end
   endtask
 
   // Core reset alone in mid-traffic, then with refill requests outstanding, then a whole frame, then
