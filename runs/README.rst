@@ -220,6 +220,17 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 0 routing violations; drc passes
      - 68,691 / 68,813 / 68,939 routed
      - 46.84% starting
+   * - R13
+     - 3bab5b3 clean clone to the routed layouts, eight threads; sign-off with the bench of 1f04893
+     - the three layouts of R12 built again, equal hash for hash; SIGNOFF PASS in ``signoff run`` and
+       ``--release`` for each with the slower-clock handshakes in the bench
+     - +9.3 / +6.9 / +8.6 at SS (sign-off)
+     - 0 (sign-off)
+     - +3.5 / +3.0 / +3.1 ps at FF (sign-off)
+     - 0
+     - 0 routing violations; drc passes
+     - 68,691 / 68,813 / 68,939 routed
+     - 46.84% starting
    * - C1
      - b72d732, compact derivative, working checkout, 6 threads
      - global route
@@ -241,5 +252,5 @@ Figures that depend on the banks' timing rest on the typical-only SRAM model and
      - 63,742 synthesized, 657 hold cells after the tree
      - 63.06% starting
 
-Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `r9_release.rst` (R9a and R9), `r10_release.rst` (R10), `r11_release.rst` (R11, with `r11_repeat.txt` and `r11_clock_arrival.txt`), `r12_release.rst` (R12, release 1.0, with `r12_repeat.txt`, `r12_clock_arrival.txt`, `r12_views.txt` and `r12_eco_paths.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R12 (base and both revisions; R11's are the same) are in `signoff.csv`; R12's worst paths and routing, placement and IR items are in `r12_worst_paths.txt` (flow/signoff_excerpt.py; R11's in `r11_worst_paths.txt`), its routed base's picture, the same database as R11's, in `meshwork_thf_route.png`; R8's excerpt is `r8_worst_paths.txt`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
+Records: `s1_reach.rst`, `p1_first_placement.rst`, `p2_port_capture.rst`, `p3_wb_mux.rst`, `r1_first_routed.rst`, `r2_clean_build.rst`, `r3_clean_build.rst`, `r4_closure.rst`, `r5_revisions.rst`, `r6_release.rst` (with `r6_repeat.txt`), `r7_release.rst` (R7 and R8, with `r7_repeat.txt`), `r9_release.rst` (R9a and R9), `r10_release.rst` (R10), `r11_release.rst` (R11, with `r11_repeat.txt` and `r11_clock_arrival.txt`), `r12_release.rst` (R12, release 1.0, with `r12_repeat.txt`, `r12_clock_arrival.txt`, `r12_views.txt` and `r12_eco_paths.txt`), `r13_bench.rst` (R13, with `r13_repeat.txt`), `c1_compact_trials.rst` (with `meshwork_thf_compact_trials.txt` and `meshwork_thf_compact_c1_place.png`), and for the mutants `m1_mutants.rst`. The sign-off figures of R12 (base and both revisions; R11's are the same) are in `signoff.csv`; R12's worst paths and routing, placement and IR items are in `r12_worst_paths.txt` (flow/signoff_excerpt.py; R11's in `r11_worst_paths.txt`), its routed base's picture, the same database as R11's, in `meshwork_thf_route.png`; R8's excerpt is `r8_worst_paths.txt`, and R4's worst paths in `meshwork_thf_route_paths.txt`. Report excerpts of the
 latest placement are in `meshwork_thf_place.txt`, and its picture in `meshwork_thf_place.png`.

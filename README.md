@@ -38,6 +38,12 @@ PASS release-eco2: SIGNOFF PASS meshwork_thf_eco2: 30 passed; not applicable: an
 signoff: 0 steps failed
 ```
 
+The bench of `1f04893` ends its `ring` run with snapshots and commits at four slower `clk` periods
+(runs/m1_mutants.rst). Run R13 (runs/r13_bench.rst) built R12's three databases again, hash for hash,
+and with that bench `signoff run` and `signoff run --release` gave SIGNOFF PASS for each configuration,
+with R12's figures. R13 was not one `make signoff` of a clean checkout, and its own checks were not
+run again.
+
 The mover holds a `FLUSH` back until every tile whose first beat was accepted before it has passed
 the lanes (`5c39ca9`), and the bench's run `flush` fails on the mover before that commit (`eae0699`,
 with four flushes during one reload since `6ca610d`). The ECO stage's repeater (`d7f2c68`) takes
