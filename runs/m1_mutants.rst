@@ -140,7 +140,7 @@ copies alone are not something the bench can fail.
 
 The ``ring`` run now ends with snapshots and commits at four slower ``clk`` periods, 6.6, 4.3, 3.1
 and 1.9 ns, which is 1.5 to 5.3 times ``ring_clk`` and within the interface's lowest ratio of 1.5.
-At each period it makes ten pairs, the k-th after a wait of k ring cycles, so that the request meets
+At each period it makes ten pairs, pair k (0 to 9) after a wait of k ring cycles, so that the request meets
 the ``clk`` edges in different phases. It waits for each pending bit to clear and then checks the
 counters and ``STATUS`` once. On the RTL the ``ring`` run passes, as do the other nine. On a source
 copy with the fault it fails at the first period:
